@@ -1,0 +1,286 @@
+Rainy-DTF specification
+=======================
+
+Rainy-DTF finds boosted di-tau candidates in the jets of one Level-1 trigger
+event. It is a hard macro in ASAP7 clocked at 1.403 GHz (712.7 ps). Each event
+carries eight jets, and each jet of up to 16 constituents is clustered by the
+exclusive kT algorithm down to two subjets. The subjets are then tested for
+charged prongs, mass and separation, and one 64-bit result word leaves the macro
+for every jet.
+
+The macro is built as eight identical hardened tiles (``dtf_tile``), one jet
+each, and a top level (``rainy_dtf``) that feeds them and collects their
+results. The ports, registers and every outcome seen at them are listed in the
+interface document (Rainy-DTF interface). This document gives the function,
+the arithmetic, the timing targets, the floorplan and the clocking.
+
+Data flow
+---------
+
+- The top registers the 128-bit constituent stream at its pins (two 64-bit
+  lanes a cycle) and pipelines it east along the south strip.
+- Every event carries exactly eight jets. Jet k of an event (k = 0 to 7) goes to
+  tile k. An empty jet is one beat with ``in_keep`` 00 and ``in_last``.
+- A feeder slice beside each tile captures its jet, ranks the constituents by
+  pT as they arrive, and writes them in rank order into the tile's SRAM, one
+  word a cycle.
+- The tile loads the jet from its SRAM into its processing elements (PEs), one
+  constituent slot each, finds every slot's nearest neighbour, merges the
+  closest pair repeatedly until two subjets remain, and runs the tests.
+- Each tile holds its result until the collector takes it. Results leave in
+  event order, jet 0 first, with ``out_last`` on jet 7.
+- Thresholds and windows are written over a daisy-chained serial ring at
+  50 MHz. The top copies them into the core domain and broadcasts them to the
+  tiles. Each jet is judged against one whole configuration.
+
+Formats
+-------
+
+Constituent
+~~~~~~~~~~~
+
+Each 64-bit lane word holds one constituent.
+
+===========  ======  ========================================================
+bits         field   meaning
+===========  ======  ========================================================
+13:0         pt      transverse momentum, unsigned, LSB 0.25 GeV
+23:14        eta     pseudorapidity, two's complement, LSB pi/720
+33:24        phi     azimuth, two's complement, LSB pi/720, region-local
+36:34        pid     particle identifier
+63:37        --      ignored
+===========  ======  ========================================================
+
+Particle identifiers 1 (electron), 2 (muon) and 3 (charged hadron) are charged.
+Identifiers 0 (photon), 4 (neutral hadron) and 5 to 7 are neutral. Only pt,
+eta, phi and the charged flag are kept after the pins, so a stored constituent
+is 35 bits wide (bit 34 is the charged flag).
+
+Note that 2^10 phi units are 4.47 rad, not 2 pi. Phi must therefore be
+region-local as delivered by the jet builder, and phi arithmetic is modulo 2^10.
+
+Derived quantities
+~~~~~~~~~~~~~~~~~~
+
+All arithmetic below is exact integer arithmetic unless a rounding is named.
+``bitlen(x)`` is the number of bits of an unsigned integer (0 for x = 0).
+
+=================  ===========================================================
+quantity           definition
+=================  ===========================================================
+wrap(x)            x reduced modulo 2^10 into -512 to 511
+d-eta              min(\|eta_a - eta_b\|, 255)
+d-phi              min(\|wrap(phi_a - phi_b)\|, 255)
+dR2                d-eta^2 + d-phi^2, 17 bits unsigned
+pT^2 float         P = pt^2. If bitlen(P) <= 10 then (e, m) = (0, P), else
+                   e = bitlen(P) - 10 and m = P >> e. 5-bit e, 10-bit m
+distance           from the pT^2 float (e, m) of the softer constituent and
+                   dR2: p = m * dR2 (27 bits) and L = bitlen(p) + e. If
+                   L <= 16 then (de, dm) = (0, p << e), else de = L - 16 and
+                   dm is the 16 most significant bits of p << e (truncated).
+                   6-bit de, 16-bit dm
+=================  ===========================================================
+
+The softer constituent is the one with the smaller pt; with equal pt either
+gives the same float. The pT^2 and distance floats are normalized, so comparing
+(de, dm) as one unsigned number orders distances correctly. Nearest-neighbour
+and minimum searches compare (de, dm, slot index), so ties go to the lower slot.
+
+Mass
+~~~~
+
+Each slot keeps q, its squared mass divided by its pt, so that massive subjets
+merge correctly. q is a 24-bit unsigned integer with an LSB of 16 raw units,
+where a raw unit is one pt LSB squared times one angle LSB squared
+(0.0625 GeV^2 x (pi/720)^2, about 1.19e-6 GeV^2). A constituent enters with
+q = 0.
+
+Squared masses in results and windows are 20-bit unsigned, saturating, with an
+LSB of 2^16 raw units (about 0.078 GeV^2):
+
+- subjet: ``m2 = min((pt * q) >> 12, 2^20 - 1)``
+- pair of subjets A and B:
+  ``m2 = min(((ptA + ptB) * (qA + qB) * 16 + ptA * ptB * dR2_AB) >> 16, 2^20 - 1)``
+
+This is the small-angle mass of massive subjets. It keeps the terms
+(ptB/ptA) mA^2 + (ptA/ptB) mB^2 that a plain sum of the subjets' masses
+loses.
+
+Clustering
+----------
+
+Loading
+~~~~~~~
+
+A jet of n stored constituents (at most 16, in descending pt, ties in arrival
+order) loads its first min(n, SLOTS) constituents into slots 0 upward. SLOTS
+is 16. Every loaded slot holds pt, eta, phi, the pT^2 float, q = 0, a prong
+count (1 if charged, else 0) and a valid flag. A jet with more than SLOTS
+constituents is flagged truncated.
+
+The nearest neighbour of slot a is the pair (distance, index) that is least,
+in the order (de, dm, index), over every other valid slot b. A slot with no
+other valid slot has none.
+
+Merging
+~~~~~~~
+
+While more than two slots are valid:
+
+1. Slot i is the valid slot whose nearest-neighbour pair, taken with i itself
+   as (de, dm, i), is least. Slot j is its nearest neighbour.
+2. With S = pt_i + pt_j (15 bits, not saturated), the merged constituent is
+
+   ============  ==========================================================
+   field         value
+   ============  ==========================================================
+   pt            min(S, 2^14 - 1)
+   eta           rne((pt_i * eta_i + pt_j * eta_j) / S)
+   phi           rne((pt_i * phi_i + pt_j * phi_j') / S) modulo 2^10, with
+                 phi_j' = phi_i + wrap(phi_j - phi_i) (11 bits signed)
+   q             min(q_i + q_j + rne(pt_i * pt_j * dR2_ij / (16 * S)),
+                 2^24 - 1)
+   prongs        prongs_i + prongs_j
+   ============  ==========================================================
+
+   rne() rounds a rational value to the nearest integer, ties to even. The
+   centroids are rounded as whole values, not as offsets. A pair whose phi
+   values lie across the wrap (508 and -508, say) therefore merges on its own
+   side (to 512 reduced to -512), not at 0. With S = 0 (two constituents of
+   zero pt) the merged eta is eta_i, the merged phi is phi_i, and the q term
+   is 0.
+3. The merged constituent is written into slot min(i, j), and slot max(i, j)
+   becomes invalid.
+4. Every valid slot's nearest neighbour is then as defined above, over the new
+   contents.
+
+Tests
+~~~~~
+
+After merging, at most two slots are valid. With two, subjet A is the one with
+the larger pt (with equal pt, the lower slot) and subjet B the other. The tests
+use the configuration registers of the interface document.
+
+- A subjet passes when its m2 lies in [SUBJET_MASS_MIN, SUBJET_MASS_MAX], its
+  pt is at least SUBJET_PT_MIN, and bit min(prongs, 7) of PRONG_MASK is set.
+- The pair passes when its m2 lies in [PAIR_MASS_MIN, PAIR_MASS_MAX] and dR2
+  between A and B lies in [SEPARATION_MIN, SEPARATION_MAX].
+- The jet is a candidate when it has two subjets, both pass, the pair passes,
+  and the jet has no framing error.
+
+With one valid slot, subjet A is that slot and B is all zero. With none, both
+are zero. In both cases the pair mass is 0 and neither flag is set.
+
+Result word
+~~~~~~~~~~~
+
+===========  ===============  ================================================
+bits         field            meaning
+===========  ===============  ================================================
+13:0         pt_a             pt of subjet A
+27:14        pt_b             pt of subjet B
+47:28        pair_m2          pair m2 (0 with fewer than two subjets)
+50:48        prongs_a         prongs of A, saturated at 7
+53:51        prongs_b         prongs of B, saturated at 7
+59:54        merge_interval   longest merge interval of this jet, saturated
+                              at 63 (0 when no merge took place)
+60           truncated        more than 16 constituents arrived
+61           framing_error    the jet was closed by a framing error
+62           subjets_pass     both subjets pass
+63           candidate        the jet is a di-tau candidate
+===========  ===============  ================================================
+
+Every field except merge_interval follows from the constituents and the
+configuration alone. merge_interval is the tile's own measurement: the number
+of cycles between one merge's pair selection and the next, the first measured
+from the cycle in which the load's last nearest-neighbour search ended. The
+reference model leaves it out, and the testbench holds it to 32 at most.
+
+Event framing
+-------------
+
+A beat is a cycle with ``in_valid`` high. Its lanes carry constituents where
+``in_keep`` is set, lane 0 first. The input unit is either idle, in an accepted
+event, or in a refused event.
+
+- Idle: a beat without ``in_first`` is ignored. A beat with ``in_first``
+  starts an event at jet 0.
+- At ``in_first`` the event is accepted when the configuration has reached
+  every tile since the last core reset, every feeder has written its last jet
+  to the SRAM, and every tile has a free SRAM buffer. Otherwise the whole event
+  is refused: its beats are dropped and ``out_drop`` is high for one cycle.
+- ``in_last`` ends the current jet. The eighth ``in_last`` ends the event, and
+  the unit returns to idle.
+- ``in_first`` inside an event is a framing error. An accepted event is closed:
+  the jet in progress ends with the constituents it has, and it and every jet
+  still missing are delivered with framing_error set (the missing ones empty).
+  The beat then starts a new event, under the same acceptance rule.
+- Constituents beyond the 16th of a jet are ranked with the others, and only
+  the 16 hardest are kept. Such a jet has truncated set.
+
+Refused events leave no result, so the collector and the tiles stay aligned.
+An event that starts at least 24 cycles after the previous event's last beat,
+while no tile holds four unstarted jets, is always accepted.
+
+Configuration
+-------------
+
+The ring is a 160-bit shift register in the ``ring_clk`` domain. The
+configuration registers occupy it in order, 20 bits each, register 0 at bits
+19:0. ``ring_update`` commits the shift register's value. The committed value
+is copied into the core domain by a four-phase request and acknowledge, and
+the top broadcasts the eight registers to every tile, the last word marked.
+
+Each tile keeps a pending and an active copy. The pending copy is complete
+once the marked last word has arrived, and incomplete from the first word of a
+broadcast until then. A tile moves a complete pending copy to its active copy
+when it starts loading a jet, so every jet is judged against one whole
+configuration: the last one whose broadcast ended before the tile started
+loading that jet.
+
+A commit that arrives while a copy is in progress is kept in the ring domain
+and copied when the running handshake has ended, so no commit is lost.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the macro. Every flip-flop has a synchronous reset or
+none, and datapath registers have none.
+
+- Core reset (``rst_n``) alone clears the input unit, the feeders, the tiles
+  and the collector, and drops every beat that arrives during it. It sets every
+  clock-gate enable on, and the internal reset lasts 8 cycles after ``rst_n``
+  is released. The core then requests a fresh copy of the ring's committed
+  value, and refuses events until that copy has reached every tile. Events
+  whose ``in_first`` arrives within 32 cycles after ``rst_n`` rises are always
+  refused. Events that start 256 cycles or more after it are accepted under the
+  usual rule, provided that ``ring_clk`` runs at 50 MHz and the ring is not in
+  reset.
+- Ring reset (``ring_rst_n``) alone returns the shift register and the
+  committed value to their defaults and abandons any copy in progress. The core
+  keeps its copy, and the tiles go on with theirs.
+- A core copy whose request falls right after capture (a ring reset during the
+  handshake) is discarded.
+
+Timing targets
+--------------
+
+=====================================  =====================================
+item                                   target
+=====================================  =====================================
+core clock ``clk``                     1.403 GHz (712.7 ps)
+ring clock ``ring_clk``                50 MHz, asynchronous to ``clk``
+scan shift                             100 MHz on both clock ports
+corners                                SS 0.63 V 100 C (setup and hold),
+                                       FF (hold)
+uncertainty                            25 ps setup, 8 ps hold
+derates                                5% early and late, on cells and nets
+stream inputs                          290 ps input delay
+result outputs                         320 ps output delay
+ring ports                             10 ns input and output delay
+jet latency                            520 cycles, first beat at the pins to
+                                       result at the pins, 16 constituents
+merge interval                         32 cycles
+event interval                         630 cycles, sustained
+=====================================  =====================================
