@@ -78,7 +78,7 @@ distance           from the pT^2 float (e, m) of the softer constituent and
                    dR2: p = m * dR2 (27 bits) and L = bitlen(p) + e. If
                    L <= 16 then (de, dm) = (0, p << e), else de = L - 16 and
                    dm is the 16 most significant bits of p << e (truncated).
-                   6-bit de, 16-bit dm
+                   A zero product gives (0, 0). 6-bit de, 16-bit dm
 =================  ===========================================================
 
 The softer constituent is the one with the smaller pt; with equal pt either
@@ -128,7 +128,8 @@ Merging
 While more than two slots are valid:
 
 1. Slot i is the valid slot whose nearest-neighbour pair, taken with i itself
-   as (de, dm, i), is least. Slot j is its nearest neighbour.
+   as (de, dm, i), is least. Slot j is its nearest neighbour. Because the
+   distance is symmetric, i is always the lower slot of the pair.
 2. With S = pt_i + pt_j (15 bits, not saturated), the merged constituent is
 
    ============  ==========================================================
@@ -141,6 +142,7 @@ While more than two slots are valid:
    q             min(q_i + q_j + rne(pt_i * pt_j * dR2_ij / (16 * S)),
                  2^24 - 1)
    prongs        prongs_i + prongs_j
+   pT^2 float    from the merged (saturated) pt
    ============  ==========================================================
 
    rne() rounds a rational value to the nearest integer, ties to even. The

@@ -106,13 +106,11 @@ def pt2_float(pt):
 
 
 def distance_float(pt_a, pt_b, dr2):
-    """Distance of two slots as (de, dm), from the softer one's pT^2 float.
-
-    The exponent follows L = bitlen(p) + e literally, also for p = 0, so a
-    zero product with e above 16 gives (e - 16, 0).
-    """
+    """Distance of two slots as (de, dm), from the softer one's pT^2 float."""
     exponent, mantissa = pt2_float(min(pt_a, pt_b))
     product = mantissa * dr2
+    if product == 0:
+        return (0, 0)
     length = bitlen(product) + exponent
     if length <= 16:
         return (0, product << exponent)

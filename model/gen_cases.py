@@ -185,11 +185,7 @@ def failed_tests(judgement):
 
 
 def zero_distance_exponent(words):
-    """True when some state of the jet has a pair at dR2 = 0 whose softer pt is 8192 or more.
-
-    The distance of such a pair depends on how L = bitlen(p) + e is read for
-    p = 0, so the vectors avoid it.
-    """
+    """True when some state of the jet has a pair at dR2 = 0 whose softer pt is 8192 or more."""
     stored, _ = model.rank([model.unpack_constituent(word) for word in words])
     states = []
     model.cluster(model.load(stored), states)
@@ -298,7 +294,7 @@ def write_case(directory, name, beats, config, config_b=None):
     for event in events:
         for jet in event:
             if zero_distance_exponent(jet.words):
-                raise RuntimeError("%s: a jet depends on the distance of a zero product" % name)
+                raise RuntimeError("%s: a jet has a zero product at a large exponent" % name)
 
     base = os.path.join(directory, name)
     write_lines(base + ".beats.hex", beat_lines(beats))

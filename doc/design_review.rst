@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each
+finding below came with a concrete failing case. The fixes are part of the
+specification, and each row names the test or run that covers it. Rows R1 to
+R11 come from the first review of the plan, rows C1 to C3 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Four 10 GeV constituents at phi 0 and eta 0, 22, 44, 300. Adding the
+       subjets' squared masses and pT_i pT_j dR2 drops the terms
+       (pT_j/pT_i) m_i^2 + (pT_i/pT_j) m_j^2, so the three-constituent subjet
+       reads 5.07 GeV^2 in the model against 5.53 GeV^2 from the small-angle
+       sum over pairs, and tau-like jets read low.
+     - high
+     - Each slot keeps q = m^2/pT. A merge forms
+       q_i + q_j + pT_i pT_j dR2/(pT_i + pT_j) with a third divider on the
+       same divisor, and the tests form m^2 = pT q.
+     - model unit test ``test_review_r1_massive_subjet_mass``, bench run ``review``
+   * - R2
+     - pT 40 at phi 508 and pT 40 at phi -508 merge first, and a whole-value
+       centroid gives 0 instead of -512.
+     - medium
+     - phi_j is replaced by phi_i plus the wrapped difference before the
+       centroid, and the result is reduced modulo 2^10.
+     - model unit test ``test_review_r2_pair_across_wrap``, bench runs ``review`` and ``random``
+   * - R3
+     - Slots at eta 0, 4, -6, -13 (pT 40, phi 0). Slot 0 rebuilds its
+       neighbour from a stale copy of itself and (0, 2) merges instead of
+       (2, 3).
+     - medium
+     - Slots i and j never rebuild from the step-2 broadcasts. The merged
+       slot's neighbour is written outright from its own min-tree pass.
+     - model unit test ``test_review_r3_merge_sequence_against_brute_force``, bench runs ``review`` and ``random``
+   * - R4
+     - An event with one jet. Without a fixed jet count the end of the event
+       is seen only at the next ``in_first``, so ``out_last`` comes late or
+       never.
+     - high
+     - Every event carries exactly eight jets, padded with empty jets. Other
+       counts are framing errors with a stated outcome.
+     - bench runs ``partial`` and ``framing``, latency figure of ``workload``
+   * - R5
+     - At power-up the root clock gate closes one cycle into reset, so
+       registers behind it never see the reset edge.
+     - high
+     - The synchronized reset forces every clock-gate enable on, and the
+       internal reset lasts 8 cycles after ``rst_n`` rises.
+     - gate simulation from random and all-ones starts, four-state run
+   * - R6
+     - A jet in the first cycle after a core reset reaches its tests before
+       the fresh configuration copy arrives.
+     - high
+     - Events are refused after a core reset until the copy has reached every
+       tile, with a stated bound.
+     - bench run ``core_reset``
+   * - R7
+     - Old subjet window [100, 200], new [300, 400], m^2 = 250. A tile that
+       reads between the two register writes sees [100, 400] and passes.
+     - medium
+     - Each tile keeps pending and active copies and activates a complete
+       pending copy only when it starts loading a jet.
+     - bench run ``config_update``
+   * - R8
+     - With a toggle handshake, a ring reset after an odd number of updates
+       makes the core copy the defaults in mid-traffic.
+     - medium
+     - Four-phase request and acknowledge. The core copies on a rising
+       request and discards a copy whose request falls right after capture.
+     - bench run ``ring_reset``
+   * - R9
+     - Jet buffers of 8 x 16 x 64 bits need about 2,990 um2, more than the
+       top's planned cell area in a 10 um strip.
+     - high
+     - Jet buffers keep only the 35 stored bits. The strip is planned at about
+       20 um.
+     - cell area at the first synthesis, utilization of the first top
+       placement
+   * - R10
+     - Eight result ports into one collector need 397 to 529 wires across the
+       strip against 364 tracks.
+     - high
+     - One result bus chained through the columns with a register stage each,
+       and the collector grants tiles in jet order.
+     - global-route overflow and congestion map of the first top placement
+   * - R11
+     - 520 ps holds 17 to 21 LVT stages at normal loads, not 28, and a
+       two-level binary min-tree stage needs 20 to 22.
+     - medium
+     - Budget of about 20 stages a cycle. The min tree compares six pairs of
+       four in parallel, 16 to 4 to 1 in two cycles.
+     - placed timing at SS with the min tree's and the distance pipeline's
+       worst paths
+   * - C1
+     - Active mass window 40 to 80, new window 90 to 130. The lower limit
+       reaches a tile's pending copy in cycle t and the upper in t+1. A load
+       that starts between them activates 90 to 80 and rejects every mass.
+     - high
+     - The broadcast marks its last word (``cfg_last``). A tile clears its
+       complete flag on the first word and sets it on the marked one, and
+       activates pending only while the flag is set.
+     - bench run ``config_update``
+   * - C2
+     - After a core reset the ring raises a copy request. A commit during
+       that handshake hits held shadow registers and is lost.
+     - high
+     - The ring keeps its committed value apart from the shadow registers and
+       copies it again once the running handshake has ended.
+     - bench run ``ring_reset``
+   * - C3
+     - Event A with 16 constituents in jet 0 and seven empty jets, event B at
+       once. B's jet 0 arrives while feeder 0 still drains A's jet, and a
+       dropped jet misaligns every later event.
+     - high
+     - An event is accepted at ``in_first`` only if every feeder has drained
+       and every tile has a free buffer. Otherwise the whole event is refused
+       and ``out_drop`` is raised.
+     - bench run ``close_events``
