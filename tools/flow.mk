@@ -1,0 +1,75 @@
+# SYNTHESIS AND LAYOUT
+# Synthesis is gatesyn and place and route is laypnr, which takes OpenROAD's commands.
+# Every stage reads and writes plain files: Verilog, .odb and DEF.
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -exit -no_splash
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_FILES = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+# LVT comes first, since the first library sets the units and is preferred. The SRAM's view
+# comes last.
+SYNTH_LIBS := $(call LIB_FILES,LVT) $(call LIB_FILES,SLVT) $(LIB_DIR)/fakeregfile_64x64.lib
+
+# synth LEVEL RTL SDC [BLACKBOX]
+define synth
+@mkdir -p $(@D)
+@echo "synthesis of $(1)"
+@SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" \
+SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE="$(call setting,$(1),dont_use)" THREADS=$(THREADS) \
+  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+endef
+
+# pnr LEVEL SCRIPT LOG [CORNER]
+define pnr
+@echo "$(1): $(3)"
+@LEVEL=$(1) CORNER=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR) -log build/$(1)/$(3).log $(2) > /dev/null 2>&1 \
+  || { grep -m 20 'ERROR\|Error' build/$(1)/$(3).log; exit 1; }
+endef
+
+# TILE
+build/$(TILE)/synth.v: build/$(TILE)/synth.key
+	$(call synth,$(TILE),$(TILE_RTL),constraints/$(TILE).func.sdc)
+
+build/$(TILE)/floorplan.odb: build/$(TILE)/floorplan.key
+	$(call pnr,$(TILE),flow/floorplan_tile.tcl,floorplan)
+
+build/$(TILE)/scan.odb: build/$(TILE)/scan.key
+	$(call pnr,$(TILE),flow/scan_swap.tcl,scan)
+
+build/$(TILE)/place.odb: build/$(TILE)/place.key
+	$(call pnr,$(TILE),flow/place.tcl,place)
+
+build/$(TILE)/congestion.rpt: build/$(TILE)/congestion.key
+	$(call pnr,$(TILE),flow/congestion.tcl,congestion)
+	@python3 flow/strip_usage.py --level $(TILE) --guide build/$(TILE)/route.guide \
+	  --overflow build/$(TILE)/congestion_overflow.rpt --out $@
+
+# One session a corner, so that each view has its own corner's delays. The typical view
+# serves the top's typical corner, without which the tile counts as typical-only there.
+$(TILE_VIEWS) &: build/$(TILE)/views.key
+	$(call pnr,$(TILE),flow/views.tcl,views_ss,SS)
+	$(call pnr,$(TILE),flow/views.tcl,views_tt,TT)
+	$(call pnr,$(TILE),flow/views.tcl,views_ff,FF)
+
+# TOP
+build/$(TOP)/synth.v: build/$(TOP)/synth.key
+	$(call synth,$(TOP),$(TOP_RTL),constraints/$(TOP).func.sdc,$(TILE))
+
+build/$(TOP)/floorplan.odb: build/$(TOP)/floorplan.key
+	$(call pnr,$(TOP),flow/floorplan_top.tcl,floorplan)
+
+build/$(TOP)/scan.odb: build/$(TOP)/scan.key
+	$(call pnr,$(TOP),flow/scan_swap.tcl,scan)
+
+build/$(TOP)/place.odb: build/$(TOP)/place.key
+	$(call pnr,$(TOP),flow/place.tcl,place)
+
+build/$(TOP)/congestion.rpt: build/$(TOP)/congestion.key
+	$(call pnr,$(TOP),flow/congestion.tcl,congestion)
+	@python3 flow/strip_usage.py --level $(TOP) --guide build/$(TOP)/route.guide \
+	  --overflow build/$(TOP)/congestion_overflow.rpt --out $@
