@@ -1,0 +1,121 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export PLATFORM_DIR
+
+TILE := dtf_tile
+TOP := rainy_dtf
+TILE_RTL := $(shell python3 flow/rtl_files.py $(TILE) 2>/dev/null)
+TOP_RTL := $(shell python3 flow/rtl_files.py $(TOP) --stop $(TILE) 2>/dev/null)
+TILE_VIEWS := build/$(TILE)/$(TILE).lef build/$(TILE)/$(TILE)_ss.lib build/$(TILE)/$(TILE)_tt.lib \
+              build/$(TILE)/$(TILE)_ff.lib
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+STAMP := python3 flow/stamp.py
+
+# A value of a level's settings file, such as its dont_use list
+setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' flow/$(1)_settings.tcl)
+
+.PHONY: all tile top synth-tile floorplan-tile scan-tile place-tile views-tile congestion-tile \
+        synth-top floorplan-top scan-top place-top congestion-top outline-tile outline-top pins \
+        check-floorplan early-tile early-top pictures test clean-flow FORCE
+
+all: tile top
+
+tile: place-tile views-tile congestion-tile
+top: place-top congestion-top
+
+synth-tile: build/$(TILE)/synth.v
+floorplan-tile: build/$(TILE)/floorplan.odb
+scan-tile: build/$(TILE)/scan.odb
+place-tile: build/$(TILE)/place.odb
+views-tile: $(TILE_VIEWS)
+congestion-tile: build/$(TILE)/congestion.rpt
+
+synth-top: build/$(TOP)/synth.v
+floorplan-top: build/$(TOP)/floorplan.odb
+scan-top: build/$(TOP)/scan.odb
+place-top: build/$(TOP)/place.odb
+congestion-top: build/$(TOP)/congestion.rpt
+
+# STAGE KEYS
+# A stage runs again when the content of what it reads changes, not its date: each key is a
+# hash of the stage's inputs, rewritten only when that hash moves.
+FLOW_COMMON := flow/setup.tcl flow/constraints.tcl flow/stamp.py tools/flow.mk
+TILE_SDC := constraints/$(TILE).func.sdc constraints/$(TILE).ports.sdc
+TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).ports.sdc
+
+build/$(TILE)/synth.key: FORCE
+	@test -n "$(TILE_RTL)" || { python3 flow/rtl_files.py $(TILE); exit 1; }
+	@$(STAMP) $@ tools/synth.tcl $(TILE_SDC) $(TILE_RTL) "DONT_USE=$(call setting,$(TILE),dont_use)" THREADS=$(THREADS)
+build/$(TILE)/floorplan.key: build/$(TILE)/synth.v FORCE
+	@$(STAMP) $@ $< flow/floorplan_tile.tcl flow/pdn_tile.tcl flow/$(TILE)_settings.tcl \
+	  flow/$(TILE)_outline.tcl flow/$(TILE).pins $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/scan.key: build/$(TILE)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/scan_swap.tcl flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/place.key: build/$(TILE)/scan.odb FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/$(TILE)_settings.tcl \
+	  $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/views.key: build/$(TILE)/place.odb FORCE
+	@$(STAMP) $@ $< flow/views.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/congestion.key: build/$(TILE)/place.odb FORCE
+	@$(STAMP) $@ $< flow/congestion.tcl flow/strip_usage.py flow/$(TILE)_settings.tcl $(FLOW_COMMON)
+
+build/$(TOP)/synth.key: FORCE
+	@test -n "$(TOP_RTL)" || { python3 flow/rtl_files.py $(TOP) --stop $(TILE); exit 1; }
+	@$(STAMP) $@ tools/synth.tcl $(TOP_SDC) $(TOP_RTL) "DONT_USE=$(call setting,$(TOP),dont_use)" THREADS=$(THREADS)
+build/$(TOP)/floorplan.key: build/$(TOP)/synth.v $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ build/$(TOP)/synth.v $(TILE_VIEWS) flow/floorplan_top.tcl flow/pdn_top.tcl \
+	  flow/$(TOP)_settings.tcl flow/$(TILE)_outline.tcl flow/$(TOP)_outline.tcl flow/$(TOP).pins \
+	  $(TOP_SDC) $(FLOW_COMMON)
+# The tile's views are read by every stage of the top, so they are part of each key.
+build/$(TOP)/scan.key: build/$(TOP)/floorplan.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/scan_swap.tcl flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/place.key: build/$(TOP)/scan.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/$(TOP)_settings.tcl \
+	  $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/congestion.key: build/$(TOP)/place.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/congestion.tcl flow/strip_usage.py flow/$(TOP)_settings.tcl flow/$(TOP)_outline.tcl $(FLOW_COMMON)
+
+# OUTLINE AND PINS
+# The tile's outline is derived once from its first synthesis and then kept, and the die
+# follows from it and the top's synthesis. Both files and the pin orders are committed.
+outline-tile: build/$(TILE)/synth.v
+	python3 flow/outline.py --level $(TILE) --netlist $< --lef $(CELL_LEFS)
+outline-top: build/$(TOP)/synth.v build/$(TILE)/$(TILE).lef
+	python3 flow/outline.py --level $(TOP) --netlist $< --lef $(CELL_LEFS) build/$(TILE)/$(TILE).lef
+pins: build/$(TILE)/synth.v build/$(TOP)/synth.v
+	python3 flow/pin_order.py --level $(TILE) --netlist build/$(TILE)/synth.v --out flow/$(TILE).pins
+	python3 flow/pin_order.py --level $(TOP) --netlist build/$(TOP)/synth.v --out flow/$(TOP).pins
+
+# CHECKS
+check-floorplan: build/$(TILE)/place.def build/$(TOP)/place.def
+	python3 scripts/check_floorplan.py --level $(TILE) --def build/$(TILE)/place.def
+	python3 scripts/check_floorplan.py --level $(TOP) --def build/$(TOP)/place.def
+
+build/%/place.def: build/%/place.odb ;
+
+# The sign-off command's early run holds each level's constraints and taps to the
+# specification on the placed DEF. Each run gets a folder of its own, which it empties.
+early-tile: build/$(TILE)/place.def
+	signoff run signoff/$(TILE).toml --early $< --out build/$(TILE)/signoff-early
+early-top: build/$(TOP)/place.def
+	signoff run signoff/$(TOP).toml --early $< --out build/$(TOP)/signoff-early
+
+# PICTURES
+PICTURE_RESOLUTION_$(TILE) := 0.15
+PICTURE_RESOLUTION_$(TOP) := 0.5
+pictures: build/$(TILE)/place.png build/$(TOP)/place.png
+
+build/%/place.png: build/%/place.odb
+	QT_QPA_PLATFORM=offscreen LEVEL=$* PICTURE_DEF=build/$*/place.def PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) openroad -threads 4 -exit -no_splash flow/picture.tcl > build/$*/picture.log 2>&1
+
+test:
+	@echo "no test is wired into this target yet"; exit 1
+
+clean-flow:
+	rm -rf build/$(TILE) build/$(TOP)
+
+include tools/flow.mk
+include tools/sim.mk

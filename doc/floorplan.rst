@@ -1,0 +1,298 @@
+Rainy-DTF floorplan
+===================
+
+The macro is eight hardened ``dtf_tile`` blocks in two rows of four over a
+strip of the top's own logic along the south edge. Every port of both levels
+lies on its south edge, and the data enter at the west and leave at the east.
+The flow's settings are in ``flow/dtf_tile_settings.tcl`` and
+``flow/rainy_dtf_settings.tcl``. Figures from placement rest on ideal clocks,
+estimated wires and the SRAM's typical-only view, so they are estimates.
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The outline was derived once, from the first synthesis of the complete tile
+RTL, by ``flow/outline.py``, and is kept in ``flow/dtf_tile_outline.tcl``.
+Later syntheses do not move it.
+
+=====================================  ==================
+item                                   value
+=====================================  ==================
+synthesized cells                      47,739
+flip-flops                             9,546
+standard-cell area (LEF)               7,167.0 um2
+scan flip-flops (SDFH over DFFHQN)     +695.9 um2
+SRAM ``fakeregfile_64x64``             234.1 um2
+core at 68% utilization                11,907.3 um2
+core margin                            1.08 um each side
+outline                                131.328 x 94.500 um
+=====================================  ==================
+
+The core area is the cells with their scan flip-flops and the SRAM over the
+68% target. The aspect ratio is not free: it is chosen so that the die, with
+four tiles across and two high, comes out at 2.5:1 (see Die). For a core
+area A, tile width w and height h = A / (w - 2.16) + 2.16, we solve
+
+    4 w + 3 c_x + 2 e = 2.5 (s + 2 h + c_y + e)
+
+with the channels c_x = 8.64 um and c_y = 9.72 um, the edge margin
+e = 1.728 um and the planned strip height s = 20 um. The width is then rounded
+up to 1.728 um, which is a whole number of sites (0.054 um) and of M5 and M7
+pitches (0.048 and 0.064 um), so that the tile's pins fall on the top's tracks
+wherever a tile is placed. The height is rounded up to two rows (0.54 um).
+
+SRAM and keep-outs
+~~~~~~~~~~~~~~~~~~
+
+The SRAM (8.36 x 28 um) stands unrotated in the south-east corner of the core,
+with its pins on its west edge facing the logic. The write port ``wr_*`` ends
+the row of tile pins just west of it, so the registered write path runs
+straight from the south edge to the SRAM's pins.
+
+- Rows are cut 1.08 um around the SRAM (tap and row halo). No cell sits there.
+- A strip 6 um wide west of that halo, as tall as the SRAM, is a partial
+  placement blockage at 50%. Every SRAM input needs about 50 ps of hold at each
+  corner, which is some five buffers an input, so this room is kept for them.
+- The SRAM's supply rails run on M4 across its width. M5 straps at 2.16 um
+  over the SRAM join them to the tile's M6 straps.
+
+The PE array, the min tree, the merge unit and control are not fenced: the
+timing-driven placer arranges them, and every unit met its timing at placement
+without guidance. Regions stay available if routing or the clock tree later
+needs them.
+
+Power
+~~~~~
+
+============  ======================================================
+layer         use
+============  ======================================================
+M1, M2        rails along the rows
+M5            straps 0.12 um wide, 5.4 um pitch
+M6            straps 0.288 um wide, 5.4 um pitch, the tile's supply pins
+============  ======================================================
+
+Signals route on M2 to M6 and clocks on M4 to M6. Nothing of the tile lies above
+M6, and its abstract closes M1 to M6 over the whole tile, so the top crosses it
+on M7 only.
+
+Pins
+~~~~
+
+All 151 tile ports are on the south edge on M5, evenly spread from 4 um off
+the west corner to 4 um west of the SRAM (0.76 um apart). West to east:
+
+====================================  =========  ===========
+group                                 direction  x (um)
+====================================  =========  ===========
+``res_data[0..63]``, ``res_valid``,   out        4.0 to 54.9
+``jet_done``, ``scan_out[0..1]``
+``clk``                               in         55.6
+``rst_n``, ``scan_en``,               in         56.4 to 59.4
+``scan_in[0..1]``, ``res_ack``
+``cfg_*``                             in         60.2 to 78.4
+``jet_*``                             in         79.2 to 86.0
+``wr_en``, ``wr_addr``, ``wr_data``   in         86.7 to 117.9
+====================================  =========  ===========
+
+The exact order is written by ``flow/pin_order.py`` into ``flow/dtf_tile.pins``.
+The clock pin stands near the middle of the edge, so the tile's tree starts
+close to the centre of its registers.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile input is registered at the tile's edge and every output comes from
+a flip-flop, so a port path is a register-to-register path split between the
+top and the tile. The budgets are counted from the mean clock arrival at the
+registers (``at_mean_arrival``), so the trees of both levels cancel but for
+their skew.
+
+The farthest top register that drives or receives a tile pin sits in the
+feeder slice under the column, at the top of the strip (y = 16.2 um). A north
+tile's pins are at y = 16.2 + 94.5 + 9.72 = 120.4 um, so a wire runs about
+105 um north on M7 over the south tile, where no repeater can stand, and up to
+65 um east or west inside the strip, 170 um in all. With the kit's M7 figures
+(12.5 ohm and 0.147 fF per um) the unbuffered 105 um stretch alone is
+1.3 kohm and 15 fF.
+
+===========================================  ==========
+top's share, north tile, SS                  ps
+===========================================  ==========
+clock to output of the top's register        about 60
+two repeaters in the strip and channel       about 50
+105 um of M7 (driver and wire)               about 30
+5% derate                                    about 7
+skew between the top's and the tile's tree   up to 50
+total                                        about 200
+===========================================  ==========
+
+The tile is given 400 ps outside on every input and output, which leaves the
+top 200 ps of margin for its repeaters and skew. The tile keeps
+712.7 - 25 - 400 = 287.7 ps for its own part of each port path. At placement it
+uses at most 109 ps on an input (``wr_en`` to the write port's clock gate,
+including its setup) and 196 ps on an output (the end of scan chain 1 to
+``scan_out[1]``).
+
+=============================  =======  =======  ======================
+ports                          -max     -min     clock
+=============================  =======  =======  ======================
+every input but ``clk``        400 ps   0        ``clk``, mean arrival
+every output                   400 ps   0        ``clk``, mean arrival
+=============================  =======  =======  ======================
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` (a repeater of the top) and outputs
+see 14 fF, the 90 um of M7 that a north tile's output drives before its first
+repeater. The tile's views are written at SS, TT and FF, each corner in a
+session of its own and without the driver, whose delay would otherwise land in
+every arc of a view. The top's typical corner needs the TT view, or sign-off
+takes the tile for a block with a typical view alone.
+
+Top
+---
+
+Die
+~~~
+
+The strip height follows from the top's synthesized area at 62% utilization
+over the strip, which is the top's own placement region. The channels hold
+only repeaters and pipeline registers. ``flow/outline.py`` writes the result
+into ``flow/rainy_dtf_outline.tcl``.
+
+==========================================  ======================
+item                                        value
+==========================================  ======================
+top cells (first synthesis)                 30,543, 4,584.3 um2
+scan flip-flops                             6,270, +457.1 um2
+strip height                                16.2 um (with the 1.08 um core margin)
+channels between columns, between rows      8.64 um, 9.72 um
+edge margin west, east and north            1.728 um
+die                                         554.688 x 216.648 um
+ratio                                       2.56 : 1, long edge south
+==========================================  ======================
+
+The tile outline was derived with the planned 20 um strip. The top came out
+smaller than that plan, so the die is a little flatter than 2.5:1.
+
+Tiles
+~~~~~
+
+Tile k stands in column k/2, the even tiles in the south row and the odd ones
+above them, as the top's RTL assumes: each column's two feeder slices lie under
+their tiles, and the result bus runs east through the columns in jet order.
+Tiles are never mirrored, so every north tile's pins face the middle channel.
+The tile at column x and row y has its origin at
+(1.728 + x (131.328 + 8.64), 16.2 + y (94.5 + 9.72)) um.
+
+- Rows are cut 0.54 um around each tile.
+- Soft placement blockages cover the channels and the north margin, so that the
+  placer keeps the top's logic in the strip. Repair buffers may still go there.
+
+Pins
+~~~~
+
+All 249 ports are on the south edge on M5, evenly spread from 4 um to
+550.7 um (2.2 um apart), inputs west of outputs. Buses run LSB first from west
+to east, and the stream is lane-major: ``in_data[0..63]`` (lane 0), then
+``in_data[64..127]`` (lane 1). ``flow/pin_order.py`` writes the order into
+``flow/rainy_dtf.pins``.
+
+==============================================  =====  ==================
+group                                           dir    x (um)
+==============================================  =====  ==================
+``rst_n``, ``in_valid``, ``in_first``,          in     4.0 to 15.0
+``in_last``, ``in_keep[0..1]``
+``in_data[0..127]``                             in     17.2 to 297.2
+``ring_rst_n``, ``ring_clk``, ``ring_in``,      in     299.4 to 308.2
+``ring_shift``, ``ring_update``
+``scan_en``, ``scan_in[0..19]``                 in     310.4 to 354.5
+``clk``                                         in     356.7
+``out_valid``, ``out_last``, ``out_drop``       out    358.9 to 363.3
+``out_data[0..63]``                             out    365.5 to 504.4
+``ring_out``                                    out    506.6
+``scan_out[0..19]``                             out    508.6 to 550.7
+==============================================  =====  ==================
+
+Power
+~~~~~
+
+============  ===============================================================
+layer         use
+============  ===============================================================
+M1, M2        rails along the rows of the strip and channels
+M5, M6        straps as in the tile
+M7            straps 0.544 um wide, 10.8 um pitch, over the strip and over each
+              tile, where they join the tile's M6 pins
+M8, M9        mesh of 1.6 um straps at 21.6 um pitch, the top's supply pins on M9
+============  ===============================================================
+
+M6 to M7 cuts use a pitch of 0.34 by 0.08 um, because the default pitch puts
+them 34 nm apart against the 45 nm that the rules ask. M8 to M9 cuts use a
+pitch of 0.114 um, because the default breaks the GDS check. The kit gives M8
+and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 for drop analysis.
+Signals route on M2 to M7.
+
+Clocks
+------
+
+======================  =========================================================
+clock                   plan
+======================  =========================================================
+``clk``, 712.7 ps       enters at x = 356.7 um, the east end of the inputs. The
+                        top's tree feeds the strip and the eight tile clock pins,
+                        which sit near the middle of each tile's south edge. Each
+                        tile's tree starts there and fans out through its root
+                        gate and the 209 clock gates that the RTL instantiates.
+``ring_clk``, 20 ns     enters at x = 301.6 um and clocks only the ring logic
+                        (490 flip-flops).
+shift, 10 ns each       both clock ports, with ``scan_en`` at 1
+======================  =========================================================
+
+The clock trees are built at the next stage. Until then every figure here is
+timed with ideal clocks, and the tile's timing views carry no tree latency. Their
+minimum pulse width on ``clk`` comes from the untreed clock net and is not yet a
+figure of the design.
+
+Scan
+----
+
+After the floorplan every DFFHQN becomes the SDFH of the same drive and
+threshold. ASAP7's SDFH has only QN, so each chain inverts its data at every
+stage: a shift test loads and reads alternate polarities along the chain.
+After a first global placement the chains are stitched by location, then the
+placement is redone with the chains in.
+
+=======  ======================  =========  ==========================
+level    chains                  clock      flip-flops
+=======  ======================  =========  ==========================
+tile     ``scan_in[0..1]`` to    ``clk``    4,733 each
+         ``scan_out[0..1]``
+top      16, 17, 18              ``clk``    1,980 or 1,981 each
+top      19                      ring_clk   490
+top      0 to 15                 ``clk``    through the tiles, two each
+=======  ======================  =========  ==========================
+
+- A chain never mixes clocks. Flip-flops are grouped by the port that clocks
+  them, traced back through buffers and clock gates.
+- A synchronizer's first stage is stitched right before the stage that it
+  feeds, so it feeds that flip-flop alone and never ends a chain. The top has
+  four such synchronizers.
+- Registers that take held data across the ring crossing (161 at the top) feed
+  logic, not a second stage, and are stitched as any other.
+- A chain through a tall group goes north through its west half and returns
+  south through its east half, so both ends lie near the pins. A chain through
+  the flat strip runs west to east.
+- ``scan_en`` is left free in the flow, so that it gets a buffer tree and the
+  shift paths get hold repair. The sign-off modes hold it by case analysis.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads a placed DEF with the flow's settings and
+holds it to this plan: outline, macro places and orientation, keep-outs,
+utilization, pin edge and order, routing and supply layers, scan chains and
+the SLVT share (at most 35% of cells). ``make check-floorplan`` runs it on both
+levels.

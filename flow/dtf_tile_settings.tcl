@@ -1,0 +1,42 @@
+# LIBRARIES
+set cell_vts {L SL}
+set library_vts {LVT SLVT}
+set hard_blocks {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFL* DHL* DLL*}
+
+# FLOORPLAN
+set utilization 0.68
+set core_margin 1.08
+set sram_master fakeregfile_64x64
+set sram_halo 1.08
+set hold_room_width 6.0
+set hold_room_density 50
+set pin_layer M5
+set pin_edge_margin 4.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER
+set supply_top_layer M6
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# SCAN
+set scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
+set asynchronous_inputs {}
+
+# PLACEMENT
+set place_density 0.75
+set place_seed 1
+
+# REPORTS
+set report_units {min_tree tree.* distance elements*element.* merge merge.* tests tests.* control control.*}

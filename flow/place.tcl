@@ -1,0 +1,31 @@
+source flow/setup.tcl
+read_db build/$level/scan.odb
+source flow/constraints.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+global_placement -density $place_density -random_seed $place_seed
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+buffer_ports
+
+# PLACEMENT
+global_placement -skip_initial_place -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+
+write_db build/$level/place.odb
+write_def build/$level/place.def
+write_verilog build/$level/place.v
+
+source flow/report_place.tcl

@@ -1,0 +1,54 @@
+# LIBRARIES
+set cell_vts {L SL}
+set library_vts {LVT SLVT}
+set hard_blocks {dtf_tile}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFL* DHL* DLL*}
+
+# FLOORPLAN
+set utilization 0.62
+set die_ratio 2.5
+set planned_strip_height 20.0
+set channel_x 8.64
+set channel_y 9.72
+set edge_margin 1.728
+set core_margin 1.08
+set tile_x_grid 1.728
+set tile_y_grid 0.54
+set tile_master dtf_tile
+set tile_halo 0.54
+set tile_columns 4
+set pin_layer M5
+set pin_edge_margin 4.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER
+set supply_top_layer M9
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_m8_width 1.6
+set strap_m8_pitch 21.6
+set strap_m9_width 1.6
+set strap_m9_pitch 21.6
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_chains {{scan_in[16] scan_out[16] clk} {scan_in[17] scan_out[17] clk} {scan_in[18] scan_out[18] clk} {scan_in[19] scan_out[19] ring_clk}}
+set asynchronous_inputs {rst_n ring_rst_n}
+
+# PLACEMENT
+set place_density 0.70
+set place_seed 1
+
+# REPORTS
+set report_units {input u_input.* feeder g_feeder* collector u_collector.* ring u_ring.* config u_config.*}
