@@ -135,11 +135,11 @@ event)                                     missing jets empty; those jets and
 beat outside an event                      Ignored.
 event for a tile with no free buffer,      The whole event is refused, and
 or a feeder still writing                  ``out_drop`` is high for one cycle.
-more than 16 constituents in a jet         The 16 hardest are kept, ties in
-                                           arrival order, and the result is
+more than SLOTS (11) constituents in a     The 11 hardest are kept, ties in
+jet                                        arrival order, and the result is
                                            flagged truncated.
-core reset alone                           Every beat during reset is dropped,
-                                           with no ``out_drop``. After it,
+core reset alone                           Every beat while ``rst_n`` is low is
+                                           dropped, with no ``out_drop``. After it,
                                            events are refused, with
                                            ``out_drop``, until the
                                            configuration has been copied; see
@@ -170,7 +170,7 @@ port                dir   width  meaning
 ``wr_data``         in    35     stored constituent (pt, eta, phi, charged)
 ``jet_valid``       in    1      a jet is handed over (one cycle)
 ``jet_buffer``      in    2      its SRAM buffer
-``jet_count``       in    5      its constituent count, 0 to 16
+``jet_count``       in    5      its constituent count, 0 to SLOTS
 ``jet_flags``       in    2      bit 0 truncated, bit 1 framing error
 ``jet_done``        out   1      the oldest handed-over buffer is free again
                                  (one cycle)
@@ -183,7 +183,10 @@ port                dir   width  meaning
 ``cfg_data``        in    20     register value
 ==================  ====  =====  =============================================
 
-A result moves in a cycle with both ``res_valid`` and ``res_ack`` high. The
-top hands over a jet only after all its words are written, and never holds
-more than four jets of one tile unreturned. Buffers are handed over in the
-order 0, 1, 2, 3, 0, and so on, and returned in the same order.
+A result moves in a cycle with both ``res_valid`` and ``res_ack`` high.
+``res_ack`` is a single-cycle pulse, and ``res_valid`` stays high for one more
+cycle after it, so the top acknowledges each result once and waits two cycles
+before it takes the next one from the same tile. The top hands over a jet only
+after all its words are written, and never holds more than four jets of one
+tile unreturned. Buffers are handed over in the order 0, 1, 2, 3, 0, and so on,
+and returned in the same order.

@@ -3,8 +3,8 @@ Rainy-DTF specification
 
 Rainy-DTF finds boosted di-tau candidates in the jets of one Level-1 trigger
 event. It is a hard macro in ASAP7 clocked at 1.403 GHz (712.7 ps). Each event
-carries eight jets, and each jet of up to 16 constituents is clustered by the
-exclusive kT algorithm down to two subjets. The subjets are then tested for
+carries eight jets, and the hardest constituents of each jet are clustered by
+the exclusive kT algorithm down to two subjets. The subjets are then tested for
 charged prongs, mass and separation, and one 64-bit result word leaves the macro
 for every jet.
 
@@ -112,11 +112,17 @@ Clustering
 Loading
 ~~~~~~~
 
-A jet of n stored constituents (at most 16, in descending pt, ties in arrival
-order) loads its first min(n, SLOTS) constituents into slots 0 upward. SLOTS
-is 16. Every loaded slot holds pt, eta, phi, the pT^2 float, q = 0, a prong
-count (1 if charged, else 0) and a valid flag. A jet with more than SLOTS
-constituents is flagged truncated.
+A jet of n stored constituents (at most SLOTS, in descending pt, ties in
+arrival order) loads them into slots 0 upward. Every loaded slot holds pt, eta,
+phi, the pT^2 float, q = 0, a prong count (1 if charged, else 0) and a valid
+flag.
+
+SLOTS is the tile's sizing parameter. The range accepted is 8 to 18, and the
+SRAM's buffers of 16 words cap it at 16. It is set to 11, the value whose
+synthesized tile comes nearest the planned 38,000 cells (see the run record
+of the sizing). Each feeder therefore keeps the 11 hardest constituents of
+its jet, and words 16b + SLOTS to 16b + 15 of each SRAM buffer b are never
+written or read.
 
 The nearest neighbour of slot a is the pair (distance, index) that is least,
 in the order (de, dm, index), over every other valid slot b. A slot with no
@@ -186,7 +192,7 @@ bits         field            meaning
 53:51        prongs_b         prongs of B, saturated at 7
 59:54        merge_interval   longest merge interval of this jet, saturated
                               at 63 (0 when no merge took place)
-60           truncated        more than 16 constituents arrived
+60           truncated        more than SLOTS constituents arrived
 61           framing_error    the jet was closed by a framing error
 62           subjets_pass     both subjets pass
 63           candidate        the jet is a di-tau candidate
@@ -217,8 +223,8 @@ event, or in a refused event.
   the jet in progress ends with the constituents it has, and it and every jet
   still missing are delivered with framing_error set (the missing ones empty).
   The beat then starts a new event, under the same acceptance rule.
-- Constituents beyond the 16th of a jet are ranked with the others, and only
-  the 16 hardest are kept. Such a jet has truncated set.
+- Constituents beyond the SLOTS-th of a jet are ranked with the others, and
+  only the SLOTS hardest are kept. Such a jet has truncated set.
 
 Refused events leave no result, so the collector and the tiles stay aligned.
 An event that starts at least 24 cycles after the previous event's last beat,
@@ -246,22 +252,30 @@ and copied when the running handshake has ended, so no commit is lost.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released
-synchronously inside the macro. Every flip-flop has a synchronous reset or
-none, and datapath registers have none.
+Both resets are active low and pass a two-stage synchronizer of their own
+domain, so each takes effect and ends on clock edges. Every flip-flop has a
+synchronous reset or none, and datapath registers have none. ``rst_n`` must
+stay low for at least 4 cycles of ``clk``, and ``ring_rst_n`` for at least 4
+cycles of ``ring_clk``.
 
 - Core reset (``rst_n``) alone clears the input unit, the feeders, the tiles
-  and the collector, and drops every beat that arrives during it. It sets every
-  clock-gate enable on, and the internal reset lasts 8 cycles after ``rst_n``
-  is released. The core then requests a fresh copy of the ring's committed
-  value, and refuses events until that copy has reached every tile. Events
-  whose ``in_first`` arrives within 32 cycles after ``rst_n`` rises are always
-  refused. Events that start 256 cycles or more after it are accepted under the
-  usual rule, provided that ``ring_clk`` runs at 50 MHz and the ring is not in
-  reset.
+  and the collector. The core registers are cleared at the third rising edge
+  of ``clk`` after ``rst_n`` falls. A result on ``out_valid`` before that edge
+  is a true result of its event, and no result or ``out_drop`` follows it until
+  the reset has ended. Every beat that arrives while ``rst_n`` is low is
+  dropped. The internal reset forces every clock-gate enable on and lasts
+  until 8 cycles after ``rst_n`` rises. The core then requests a fresh copy of
+  the ring's committed value, and refuses events until that copy has reached
+  every tile. Events whose ``in_first`` arrives within 32 cycles after
+  ``rst_n`` rises are always refused. Events that start 256 cycles or more
+  after it are accepted under the usual rule, provided that ``ring_clk`` runs
+  at 50 MHz and the ring is not in reset.
 - Ring reset (``ring_rst_n``) alone returns the shift register and the
-  committed value to their defaults and abandons any copy in progress. The core
-  keeps its copy, and the tiles go on with theirs.
+  committed value to their defaults and abandons any copy in progress. The
+  ring registers are cleared at the third rising edge of ``ring_clk`` after
+  ``ring_rst_n`` falls. ``ring_shift`` and ``ring_update`` are ignored in the
+  first two ``ring_clk`` cycles after ``ring_rst_n`` rises and act from the
+  third. The core keeps its copy, and the tiles go on with theirs.
 - A core copy whose request falls right after capture (a ring reset during the
   handshake) is discarded.
 
@@ -283,6 +297,7 @@ result outputs                         320 ps output delay
 ring ports                             10 ns input and output delay
 jet latency                            520 cycles, first beat at the pins to
                                        result at the pins, 16 constituents
+                                       arriving
 merge interval                         32 cycles
 event interval                         630 cycles, sustained
 =====================================  =====================================

@@ -1,6 +1,6 @@
 from collections import namedtuple
 
-SLOTS = 16
+SLOTS = 11
 JETS = 8
 
 PT_MAX = (1 << 14) - 1
@@ -159,7 +159,7 @@ def pack_constituent(pt, eta, phi, pid, upper=0):
 
 
 def rank(constituents):
-    """Stable ranking by descending pt, keeping the 16 hardest."""
+    """Stable ranking by descending pt, keeping the SLOTS hardest."""
     ordered = sorted(constituents, key=lambda constituent: -constituent.pt)
     return ordered[:SLOTS], len(constituents) > SLOTS
 

@@ -36,17 +36,17 @@ CONFIG_A = model.Config.from_fields(
     separation_min=150,
     separation_max=9000,
     prong_mask=0x0A,
-    subjet_pt_min=100,
+    subjet_pt_min=120,
 )
 CONFIG_B = model.Config.from_fields(
     subjet_mass_min=90,
     subjet_mass_max=130,
     pair_mass_min=1100,
-    pair_mass_max=10000,
-    separation_min=500,
+    pair_mass_max=9000,
+    separation_min=600,
     separation_max=0xA000 | (0x5 << 17),
     prong_mask=0x2E | (0x3A << 8),
-    subjet_pt_min=80 | (0x2 << 14),
+    subjet_pt_min=165 | (0x2 << 14),
 )
 
 RANDOM_CONFIG = model.Config.from_fields(
@@ -184,22 +184,6 @@ def failed_tests(judgement):
     return failed
 
 
-def zero_distance_exponent(words):
-    """True when some state of the jet has a pair at dR2 = 0 whose softer pt is 8192 or more."""
-    stored, _ = model.rank([model.unpack_constituent(word) for word in words])
-    states = []
-    model.cluster(model.load(stored), states)
-    for slots in states:
-        valid = [slot for slot in slots if slot is not None]
-        for first in range(len(valid)):
-            for second in range(first + 1, len(valid)):
-                slot_a = valid[first]
-                slot_b = valid[second]
-                if model.slot_dr2(slot_a, slot_b) == 0 and min(slot_a.pt, slot_b.pt) >= 8192:
-                    return True
-    return False
-
-
 # BEATS
 
 def dense_beats(words):
@@ -290,11 +274,6 @@ def write_case(directory, name, beats, config, config_b=None):
     if config_b is not None:
         results.append(model.stream_results(beats, config_b))
         configs.append(config_b)
-
-    for event in events:
-        for jet in event:
-            if zero_distance_exponent(jet.words):
-                raise RuntimeError("%s: a jet has a zero product at a large exponent" % name)
 
     base = os.path.join(directory, name)
     write_lines(base + ".beats.hex", beat_lines(beats))
@@ -396,6 +375,9 @@ def config_case():
 
     jets = pick(taus, lambda entry: entry["a"].candidate and not entry["b"].candidate, 26, "config a only")
     jets += pick(taus, lambda entry: entry["b"].candidate and not entry["a"].candidate, 26, "config b only")
+    for key in ("a", "b"):
+        for test in ("subjet_mass", "subjet_pt", "prongs", "pair_mass", "separation"):
+            jets += pick(taus + qcds, lambda entry, key=key, test=test: entry[key + "_failed"] == {test}, 1, "config %s %s" % (key, test))
     jets += pick(taus, lambda entry: entry["a"].subjets_pass and not entry["a"].candidate, 6, "config a subjets only")
     jets += pick(taus, lambda entry: entry["b"].subjets_pass and not entry["b"].candidate, 6, "config b subjets only")
     jets += pick(taus, mixed_window, 16, "config mixed window")
@@ -534,12 +516,27 @@ def zero_pt_jet(rng):
 
 
 def truncated_jet(rng):
-    count = rng.randint(17, 20)
+    count = rng.randint(model.SLOTS + 1, 20)
     ties = rng.randint(1, 200)
     words = []
     for _ in range(count):
         pt = ties if rng.random() < 0.5 else rng.randint(1, 400)
         words.append(random_word(rng, pt=pt, eta=rng.randint(-60, 60), phi=rng.randint(-60, 60)))
+    return words
+
+
+def coincident_hard_jet(rng):
+    eta = rng.randint(-400, 400)
+    phi = rng.randint(-512, 511)
+    hard = [rng.choice([8192, rng.randint(8192, model.PT_MAX)]) for _ in range(rng.choice([2, 2, 3]))]
+    words = [random_word(rng, pt=pt, eta=eta, phi=phi) for pt in hard]
+
+    # soft neighbours
+    # Their distances have de = 0 and sort below the (e - 16, 0) that the hard
+    # pair would give without the zero-product rule, so the rule sets the order.
+    for _ in range(rng.randint(1, 4)):
+        words.append(random_word(rng, pt=rng.randint(1, 40), eta=clamp(eta + rng.randint(-6, 6), -512, 511), phi=model.wrap(phi + rng.randint(-6, 6))))
+    rng.shuffle(words)
     return words
 
 
@@ -566,16 +563,14 @@ RANDOM_THEMES = (tied_pt_jet, lattice_jet, wrap_jet, saturating_pt_jet, saturati
 
 def random_case():
     rng = random.Random(0x5EED0007)
+    themes = [RANDOM_THEMES[event % len(RANDOM_THEMES)] for event in range(24)]
+    themes += [coincident_hard_jet] * 3
     beats = []
-    for event in range(24):
-        theme = RANDOM_THEMES[event % len(RANDOM_THEMES)]
+    for theme in themes:
         jets = []
         for index in range(model.JETS):
             maker = theme if index < 5 else any_random_jet
-            words = maker(rng)
-            while zero_distance_exponent(words):
-                words = maker(rng)
-            jets.append(words)
+            jets.append(maker(rng))
         rng.shuffle(jets)
         beats += event_beats(jets, lambda words: scattered_beats(rng, words))
     return beats, RANDOM_CONFIG, None

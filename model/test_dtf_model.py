@@ -79,7 +79,19 @@ def reference_distance(pt_a, pt_b, dr2):
     return (shift, value >> shift)
 
 
-def reference_cluster(slots):
+def literal_distance(pt_a, pt_b, dr2):
+    """The distance formula without its zero-product clause, (e - 16, 0) for a hard pair at dR2 = 0."""
+    exponent = 0
+    square = min(pt_a, pt_b) ** 2
+    while square >= 1024:
+        square >>= 1
+        exponent += 1
+    if dr2 == 0 and exponent > 16:
+        return (exponent - 16, 0)
+    return reference_distance(pt_a, pt_b, dr2)
+
+
+def reference_cluster(slots, distance=reference_distance):
     """All pairs searched at every step, ties to the lower pair."""
     live = [(index, list(slot)) for index, slot in enumerate(slots)]
     merges = []
@@ -89,7 +101,7 @@ def reference_cluster(slots):
             for second in range(first + 1, len(live)):
                 index_a, a = live[first]
                 index_b, b = live[second]
-                key = reference_distance(a[0], b[0], reference_dr2(a, b)) + (index_a, index_b)
+                key = distance(a[0], b[0], reference_dr2(a, b)) + (index_a, index_b)
                 if best is None or key < best[0]:
                     best = (key, first, second)
         _, first, second = best
@@ -223,26 +235,53 @@ def test_ranking_is_stable_descending():
     assert not truncated
 
 
+def test_slots_is_eleven():
+    assert model.SLOTS == 11
+    assert len(model.load([])) == 11
+
+
 def test_truncation_keeps_hardest_and_earliest_ties():
-    words = [word(100 + index, index) for index in range(14)]
+    words = [word(100 + index, index) for index in range(9)]
     words += [word(50, 100 + index) for index in range(4)]
     words.insert(3, word(7, -50))
     stored, truncated = model.rank([model.unpack_constituent(value) for value in words])
     assert truncated
-    assert len(stored) == 16
-    assert [constituent.eta for constituent in stored[14:]] == [100, 101]
+    assert len(stored) == 11
+    assert [constituent.eta for constituent in stored[9:]] == [100, 101]
     assert all(constituent.eta != -50 for constituent in stored)
 
     judgement = model.evaluate_jet(words, OPEN_CONFIG)
     assert judgement.word >> 60 & 1
-    assert not model.evaluate_jet(words[:16], OPEN_CONFIG).word >> 60 & 1
+    assert not model.evaluate_jet(words[:11], OPEN_CONFIG).word >> 60 & 1
+    assert model.evaluate_jet(words[:12], OPEN_CONFIG).word >> 60 & 1
+
+
+@pytest.mark.parametrize("count", [0, 1, 10, 11, 12, 16, 17, 20])
+def test_truncated_flag_counts_arrivals(count):
+    words = [word(20 + index, 3 * index, 0, 1) for index in range(count)]
+    stored, truncated = model.rank([model.unpack_constituent(value) for value in words])
+    assert len(stored) == min(count, 11)
+    assert truncated == (count > 11)
+    assert [constituent.pt for constituent in stored] == sorted((20 + index for index in range(count)), reverse=True)[:11]
+    judgement = model.evaluate_jet(words, OPEN_CONFIG)
+    assert judgement.truncated == (count > 11)
+    assert judgement.subjet_a.prongs + judgement.subjet_b.prongs == min(count, 11)
+
+
+def test_truncation_tie_goes_to_lane_zero():
+    # the twelfth constituent shares the last beat with the eleventh, in lane 1
+    words = [word(60, index) for index in range(12)]
+    events = model.frame(gen_cases.event_beats([words] + [[] for _ in range(7)]))
+    stored, truncated = model.rank([model.unpack_constituent(value) for value in events[0][0].words])
+    assert truncated
+    assert [constituent.eta for constituent in stored] == list(range(11))
 
 
 def test_load_sets_prongs_from_charge():
     slots = slots_of([word(50, 0, 0, 1), word(40, 0, 0, 4), word(30, 0, 0, 3)])
     assert [slot.prongs for slot in slots[:3]] == [1, 0, 1]
     assert [slot.q for slot in slots[:3]] == [0, 0, 0]
-    assert slots[3:] == [None] * 13
+    assert slots[3:] == [None] * 8
 
 
 # CLUSTERING
@@ -335,15 +374,34 @@ def test_review_r3_merge_sequence_against_brute_force():
 
 def test_clustering_against_brute_force_on_random_jets():
     rng = random.Random(13)
-    for trial in range(400):
-        words = random_jet(rng, rng.randint(3, 16))
-        if gen_cases.zero_distance_exponent(words):
-            continue
+    zero_rule_used = 0
+    for trial in range(500):
+        if trial < 400:
+            words = random_jet(rng, rng.randint(3, 16))
+        else:
+            words = gen_cases.coincident_hard_jet(rng) + random_jet(rng, rng.randint(0, 8))
         initial = [slot.as_tuple() for slot in slots_of(words) if slot]
         slots, merges = clustered(words)
         reference_merges, reference_slots = reference_cluster(initial)
         assert merges == reference_merges, trial
         assert [(index, slot.as_tuple()) for index, slot in enumerate(slots) if slot] == reference_slots, trial
+        if reference_cluster(initial, literal_distance)[0] != merges:
+            zero_rule_used += 1
+    assert zero_rule_used >= 20
+
+
+def test_hard_pair_at_zero_distance_merges_first():
+    words = [word(9000, 10, 10), word(8192, 10, 10), word(10, 20, 10)]
+    slots, merges = clustered(words)
+    assert merges == [(0, 1)]
+    assert (slots[0].pt, slots[0].eta, slots[0].phi, slots[0].q) == (model.PT_MAX, 10, 10, 0)
+    assert slots[2].pt == 10
+
+    # without the zero-product rule the pair would sort at (1, 0), behind (0, 10000)
+    initial = [slot.as_tuple() for slot in slots_of(words) if slot]
+    assert literal_distance(9000, 8192, 0) == (1, 0)
+    assert model.distance_float(9000, 10, 100) == (0, 10000)
+    assert reference_cluster(initial, literal_distance)[0] == [(0, 2)]
 
 
 def test_merged_centroid_ties_to_even():
@@ -651,6 +709,7 @@ def test_workload_case_content():
     assert len(events) == 16
     assert all(len(jet.words) == 16 for event in events for jet in event)
     flat = [judgement for event in judged for judgement in event]
+    assert all(judgement.truncated for judgement in flat)
     candidates = sum(judgement.candidate for judgement in flat)
     assert 0.2 * len(flat) <= candidates <= 0.6 * len(flat)
     for test in ("subjet_mass", "subjet_pt", "prongs", "pair_mass", "separation"):
@@ -678,6 +737,11 @@ def test_config_case_content():
 
     flat_a = [judgement for event in judged_a for judgement in event]
     flat_b = [judgement for event in judged_b for judgement in event]
+    for flat in (flat_a, flat_b):
+        assert all(judgement.truncated for judgement in flat)
+        assert 0.2 * len(flat) <= sum(judgement.candidate for judgement in flat) <= 0.6 * len(flat)
+        for test in ("subjet_mass", "subjet_pt", "prongs", "pair_mass", "separation"):
+            assert any(gen_cases.failed_tests(judgement) == {test} for judgement in flat), test
     candidate_changes = sum(a.candidate != b.candidate for a, b in zip(flat_a, flat_b))
     subjet_changes = sum(a.subjets_pass != b.subjets_pass for a, b in zip(flat_a, flat_b))
     assert candidate_changes >= 32 and subjet_changes >= 32
@@ -705,7 +769,7 @@ def test_config_case_content():
 
 def test_random_case_coverage():
     events, _ = case_judgements("random")
-    beats, _, _, _ = load_case("random")
+    beats, config, _, _ = load_case("random")
     seen = set()
     assert 20 <= len(events) <= 28
     assert any(beat.keep == 2 for beat in beats)
@@ -723,6 +787,8 @@ def test_random_case_coverage():
             if len(set(pts)) < len(pts):
                 seen.add("pt ties")
             seen.add("size %d" % min(len(jet.words), 3))
+            if len(jet.words) in (model.SLOTS, model.SLOTS + 1):
+                seen.add("size %d" % len(jet.words))
             states = []
             slots, merges = model.cluster(model.load(stored), states)
             for state, (i, j) in zip(states, merges):
@@ -737,16 +803,31 @@ def test_random_case_coverage():
                 term = model.rne(slot_i.pt * slot_j.pt * model.slot_dr2(slot_i, slot_j), 16 * total) if total else 0
                 if slot_i.q + slot_j.q + term > model.Q_MAX:
                     seen.add("q saturates")
-                keys = sorted(model.slot_distance(state[a], state[b]) for a in range(16) for b in range(a + 1, 16) if state[a] and state[b])
+                keys = sorted(model.slot_distance(state[a], state[b]) for a in range(len(state)) for b in range(a + 1, len(state)) if state[a] and state[b])
                 if len(keys) > 1 and keys[0] == keys[1]:
                     seen.add("distance tie")
+            if any(
+                model.slot_dr2(state[a], state[b]) == 0 and min(state[a].pt, state[b].pt) >= 8192
+                for state in states
+                for a in range(len(state))
+                for b in range(a + 1, len(state))
+                if state[a] and state[b]
+            ):
+                initial = [slot.as_tuple() for slot in model.load(stored) if slot]
+                literal_merges, literal_slots = reference_cluster(initial, literal_distance)
+                if literal_merges != merges:
+                    seen.add("zero distance sets merge order")
+                    literal_judgement = model.judge([model.Slot(*slot) for _, slot in literal_slots], config, truncated)
+                    if literal_judgement.word != model.judge(slots, config, truncated).word:
+                        seen.add("zero distance sets result")
             valid = [slot for slot in slots if slot]
             if any(model.subjet_m2(slot) == model.M2_MAX for slot in valid):
                 seen.add("subjet mass saturates")
             if len(valid) == 2 and model.pair_m2(*valid) == model.M2_MAX:
                 seen.add("pair mass saturates")
-    expected = {"truncated", "tie at truncation", "pt ties", "size 0", "size 1", "size 2", "size 3", "zero sum", "pt sum saturates",
-                "merge across wrap", "q saturates", "distance tie", "subjet mass saturates", "pair mass saturates"}
+    expected = {"truncated", "tie at truncation", "pt ties", "size 0", "size 1", "size 2", "size 3", "size 11", "size 12", "zero sum",
+                "pt sum saturates", "merge across wrap", "q saturates", "distance tie", "subjet mass saturates", "pair mass saturates",
+                "zero distance sets merge order", "zero distance sets result"}
     assert expected <= seen, expected - seen
     assert any(len(jet.words) > 16 for event in events for jet in event)
 
@@ -791,6 +872,11 @@ def test_close_and_review_case_content():
     assert any(sorted(jet) == r3 for jet in words)
     across = [jet for jet in words if word(40, 0, 508) in jet and word(40, 0, -508) in jet]
     assert len(across) >= 3 and all(len(jet) >= 3 for jet in across)
+    pair = {model.unpack_constituent(word(40, 0, 508)), model.unpack_constituent(word(40, 0, -508))}
+    for jet in across:
+        stored, _ = model.rank([model.unpack_constituent(value) for value in jet])
+        assert pair <= set(stored)
+    assert any(len(jet) > model.SLOTS for jet in across)
     for jet in across:
         if len(jet) == 3:
             slots, merges = clustered(jet)
