@@ -189,4 +189,5 @@ cycle after it, so the top acknowledges each result once and waits two cycles
 before it takes the next one from the same tile. The top hands over a jet only
 after all its words are written, and never holds more than four jets of one
 tile unreturned. Buffers are handed over in the order 0, 1, 2, 3, 0, and so on,
-and returned in the same order.
+and returned in the same order. After its ``rst_n`` rises, a tile ignores its
+inputs at the first four rising edges of ``clk``.

@@ -2,7 +2,6 @@
 module dtf_collector (
   input  logic             clk,
   input  logic             rst_n,       // internal core reset
-  input  logic             pin_rst_n,   // rst_n at the pin
   input  logic             scan_en,
   input  logic [7:0]       res_valid,
   input  logic [7:0][63:0] res_data,
@@ -99,10 +98,8 @@ module dtf_collector (
   end
 
   // OUTPUT REGISTERS
-  // The pin clears the outputs from the first edge of a reset, before the synchronized reset
-  // arrives. The results it cuts belong to work that the reset discards.
   always_ff @(posedge clk) begin
-    if (!rst_n || !pin_rst_n) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
       out_last  <= 1'b0;
     end else begin

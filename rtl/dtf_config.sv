@@ -40,6 +40,9 @@ module dtf_config (
   // CAPTURE AND CHECK
   // The shadow is taken one cycle after the request is seen and kept only if the request is
   // still high a cycle later. A request that falls in between was abandoned by a ring reset.
+  // The first capture after a reset waits one cycle for want_copy, because a tile leaves its
+  // own reset five edges after the core and the first word reaches its input register four
+  // edges after the capture.
   assign keep = checking && request_sync;
 
   always_ff @(posedge clk) begin
@@ -48,7 +51,8 @@ module dtf_config (
       checking    <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      capturing <= request_sync && !capturing && !checking && !acknowledge && !sending;
+      capturing <= request_sync && (want_copy || copied)
+                && !capturing && !checking && !acknowledge && !sending;
       checking  <= capturing;
       if (keep)
         acknowledge <= 1'b1;

@@ -1,5 +1,7 @@
 // Feeder slice of one tile that ranks its jet by pt, writes it to the tile's SRAM and hands it over.
-module dtf_feeder (
+module dtf_feeder #(
+  parameter int SLOTS = dtf_pkg::SLOTS
+) (
   input  logic        clk,
   input  logic        rst_n,        // core reset, retimed here for the slice and its tile
   input  logic        scan_en,
@@ -24,14 +26,16 @@ module dtf_feeder (
   output logic        buffer_free
 );
 
-  localparam int ENTRIES = 16;
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+  localparam int TOTAL_BITS = COUNT_BITS + 1;
+  localparam int INDEX_BITS = $clog2(SLOTS);
 
   logic                      reset_q;
-  logic [ENTRIES-1:0][34:0]  entry;
-  logic [ENTRIES-1:0]        filled;       // thermometer of count
-  logic [4:0]                count;
-  logic [4:0]                remaining;    // words of the pass still to write
-  logic [3:0]                index;
+  logic [SLOTS-1:0][34:0]    entry;
+  logic [SLOTS-1:0]          filled;       // thermometer of count
+  logic [COUNT_BITS-1:0]     count;
+  logic [COUNT_BITS-1:0]     remaining;    // words of the pass still to write
+  logic [INDEX_BITS-1:0]     index;
   logic                      open;
   logic                      sealed;
   logic                      truncated;
@@ -48,22 +52,22 @@ module dtf_feeder (
   logic                      take1;
   logic                      lane1_first;
   logic                      lane0_first;
-  logic [ENTRIES-1:0]        base;
-  logic [ENTRIES-1:0]        ahead0;
-  logic [ENTRIES-1:0]        ahead1;
-  logic [ENTRIES-1:0]        edge0;
-  logic [ENTRIES-1:0]        edge1;
-  logic [ENTRIES-1:0]        stay;
-  logic [ENTRIES-1:0]        down1;
-  logic [ENTRIES-1:0]        down2;
-  logic [ENTRIES-1:0]        put0;
-  logic [ENTRIES-1:0]        put1;
-  logic [ENTRIES-1:0][34:0]  entry_next;
-  logic [5:0]                total;
+  logic [SLOTS-1:0]          base;
+  logic [SLOTS-1:0]          ahead0;
+  logic [SLOTS-1:0]          ahead1;
+  logic [SLOTS-1:0]          edge0;
+  logic [SLOTS-1:0]          edge1;
+  logic [SLOTS-1:0]          stay;
+  logic [SLOTS-1:0]          down1;
+  logic [SLOTS-1:0]          down2;
+  logic [SLOTS-1:0]          put0;
+  logic [SLOTS-1:0]          put1;
+  logic [SLOTS-1:0][34:0]    entry_next;
+  logic [TOTAL_BITS-1:0]     total;
   logic                      overflow;
-  logic [4:0]                inserted;
-  logic [ENTRIES-1:0]        grown;
-  logic [ENTRIES-1:0]        filled_next;
+  logic [COUNT_BITS-1:0]     inserted;
+  logic [SLOTS-1:0]          grown;
+  logic [SLOTS-1:0]          filled_next;
   logic                      remaining_le1;
   logic                      release_marker;
   logic                      release_sealed;
@@ -71,9 +75,9 @@ module dtf_feeder (
   logic                      handoff;
   logic                      open_next;
   logic                      sealed_next;
-  logic [4:0]                count_next;
-  logic [4:0]                remaining_next;
-  logic [3:0]                index_next;
+  logic [COUNT_BITS-1:0]     count_next;
+  logic [COUNT_BITS-1:0]     remaining_next;
+  logic [INDEX_BITS-1:0]     index_next;
   logic                      done_next;
   logic                      nearly_done_next;
   logic [2:0]                used_next;
@@ -88,8 +92,8 @@ module dtf_feeder (
   // INSERTION
   // Both lanes are compared with every entry at once. ahead marks the entries that stay in
   // front of a lane, equal pt included since those arrived first, and its edge is where the
-  // lane goes. A framing close hands the held jet over in this cycle, so a hit that rides on
-  // it starts from an empty buffer.
+  // lane goes. A lane or entry pushed beyond the last entry is dropped. A framing close hands
+  // the held jet over in this cycle, so a hit that rides on it starts from an empty buffer.
   assign marker      = beat_valid && beat_close && open;
   assign start       = beat_valid && beat_start;
   assign close_last  = beat_hit && beat_last;
@@ -100,13 +104,13 @@ module dtf_feeder (
   assign base        = marker ? '0 : filled;
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       ahead0[i] = base[i] && entry[i][13:0] >= beat_lane0[13:0];
       ahead1[i] = base[i] && entry[i][13:0] >= beat_lane1[13:0];
     end
     edge0[0] = !ahead0[0];
     edge1[0] = !ahead1[0];
-    for (int i = 1; i < ENTRIES; i++) begin
+    for (int i = 1; i < SLOTS; i++) begin
       edge0[i] = ahead0[i - 1] && !ahead0[i];
       edge1[i] = ahead1[i - 1] && !ahead1[i];
     end
@@ -114,7 +118,7 @@ module dtf_feeder (
 
   // entry j keeps its value, moves down by one or two, or takes a lane
   always_comb begin
-    for (int j = 0; j < ENTRIES; j++) begin
+    for (int j = 0; j < SLOTS; j++) begin
       stay[j]  = base[j] && (!take0 || ahead0[j]) && (!take1 || ahead1[j]);
       down1[j] = 1'b0;
       down2[j] = 1'b0;
@@ -131,7 +135,7 @@ module dtf_feeder (
   end
 
   always_comb begin
-    for (int j = 0; j < ENTRIES; j++) begin
+    for (int j = 0; j < SLOTS; j++) begin
       entry_next[j] = ({35{stay[j]}} & entry[j])
                     | ({35{put0[j]}} & beat_lane0)
                     | ({35{put1[j]}} & beat_lane1);
@@ -142,24 +146,24 @@ module dtf_feeder (
     end
   end
 
-  // the 17th and later constituents push the softest out
-  assign total    = {1'b0, count} + 6'(take0) + 6'(take1);
-  assign overflow = !marker && total > 6'd16;
+  // constituents beyond the SLOTS-th push the softest out
+  assign total    = {1'b0, count} + TOTAL_BITS'(take0) + TOTAL_BITS'(take1);
+  assign overflow = !marker && total > TOTAL_BITS'(SLOTS);
 
   always_comb begin
     if (marker)
-      inserted = 5'(take0) + 5'(take1);
-    else if (total > 6'd16)
-      inserted = 5'd16;
+      inserted = COUNT_BITS'(take0) + COUNT_BITS'(take1);
+    else if (overflow)
+      inserted = COUNT_BITS'(SLOTS);
     else
-      inserted = total[4:0];
+      inserted = total[COUNT_BITS-1:0];
   end
 
   always_comb begin
     if (take0 && take1)
-      grown = {base[ENTRIES-3:0], 2'b11};
+      grown = {base[SLOTS-3:0], 2'b11};
     else if (take0 || take1)
-      grown = {base[ENTRIES-2:0], 1'b1};
+      grown = {base[SLOTS-2:0], 1'b1};
     else
       grown = base;
   end
@@ -180,15 +184,15 @@ module dtf_feeder (
   // The buffer goes to the SRAM in rank order, a word in every cycle without a hit, and a hit
   // starts the pass again. A jet whose beats have stopped is therefore already written when a
   // framing error closes it.
-  assign wr_en   = (open || sealed) && !beat_hit && remaining != 5'd0;
-  assign wr_addr = {buffer_index, index};
+  assign wr_en   = (open || sealed) && !beat_hit && remaining != '0;
+  assign wr_addr = {buffer_index, 4'(index)};
   assign wr_data = entry[index];
 
   // HANDOFF
   // A jet is handed over in the cycle after its last word, at once if it is empty, and at
   // once on a framing close when the pass is complete.
-  assign remaining_le1  = remaining <= 5'd1;
-  assign release_marker = marker && (remaining == 5'd0 || (remaining == 5'd1 && !beat_hit));
+  assign remaining_le1  = remaining <= COUNT_BITS'(1);
+  assign release_marker = marker && (remaining == '0 || (remaining == COUNT_BITS'(1) && !beat_hit));
   assign release_sealed = sealed && remaining_le1;
   assign release_empty  = close_last && !marker && !sealed && !grown[0];
   assign handoff        = release_marker || release_sealed || release_empty;
@@ -197,10 +201,10 @@ module dtf_feeder (
   assign sealed_next    = (sealed && !release_sealed)
                        || (close_last && !release_empty)
                        || (marker && !release_marker);
-  assign count_next     = beat_hit ? inserted : (handoff ? 5'd0 : count);
+  assign count_next     = beat_hit ? inserted : (handoff ? '0 : count);
   assign filled_next    = beat_hit ? grown : (handoff ? '0 : filled);
-  assign remaining_next = beat_hit ? inserted : (handoff ? 5'd0 : remaining - 5'(wr_en));
-  assign index_next     = (beat_hit || handoff) ? 4'd0 : index + 4'(wr_en);
+  assign remaining_next = beat_hit ? inserted : (handoff ? '0 : remaining - COUNT_BITS'(wr_en));
+  assign index_next     = (beat_hit || handoff) ? '0 : index + INDEX_BITS'(wr_en);
 
   // STATUS
   // The input unit sees writes_done a cycle late. A closed jet therefore counts as written
@@ -215,8 +219,8 @@ module dtf_feeder (
       done_next        = 1'b1;
       nearly_done_next = 1'b1;
     end else begin
-      done_next        = remaining == 5'd0 || (remaining == 5'd1 && wr_en);
-      nearly_done_next = remaining_le1 || (remaining == 5'd2 && wr_en);
+      done_next        = remaining == '0 || (remaining == COUNT_BITS'(1) && wr_en);
+      nearly_done_next = remaining_le1 || (remaining == COUNT_BITS'(2) && wr_en);
     end
   end
 
@@ -273,7 +277,7 @@ module dtf_feeder (
   always_ff @(posedge control_clk) begin
     if (handoff) begin
       jet_buffer <= buffer_index;
-      jet_count  <= count;
+      jet_count  <= 5'(count);
       jet_flags  <= {framing_error || release_marker, truncated};
     end
   end

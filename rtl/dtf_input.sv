@@ -2,7 +2,6 @@
 module dtf_input (
   input  logic             clk,
   input  logic             rst_n,         // internal core reset
-  input  logic             pin_rst_n,     // rst_n at the pin
   input  logic             synced_n,      // rst_n synchronized, without the hold
   input  logic             scan_en,
   input  logic             in_valid,
@@ -126,17 +125,15 @@ module dtf_input (
 
   // REFUSAL
   // In the cycle after a refusal, synced_n shows rst_n as it was when the beat was sampled, so
-  // events that arrive during a reset vanish without out_drop. The pin itself clears out_drop
-  // from the first edge of a reset, two edges before the synchronizer would.
+  // events that arrive while rst_n is low vanish without out_drop. refused has no reset of its
+  // own: any reset that comes through the synchronizer is still low when the event of the
+  // first cycle after rst_n rises is refused, and would swallow its out_drop.
   always_ff @(posedge clk) begin
-    if (!pin_rst_n)
-      refused <= 1'b0;
-    else
-      refused <= refuse;
+    refused <= refuse;
   end
 
   always_ff @(posedge clk) begin
-    if (!pin_rst_n || !synced_n)
+    if (!synced_n)
       out_drop <= 1'b0;
     else
       out_drop <= refused;

@@ -227,14 +227,16 @@ module dtf_pe (
   // STAGE 7: NORMALIZATION
   // The float holds bits 26:11 of the product shifted left by the lesser of its
   // leading zeros and e + 11. Where e + 11 is the lesser the value fits 16 bits
-  // and the exponent stays 0, else the exponent is their difference.
+  // and the exponent stays 0, else the exponent is their difference. A zero
+  // product counts 31 leading zeros, which no 5-bit e + 11 exceeds, so it gives
+  // (0, 0) at any exponent.
   logic [4:0]  leading_zeros;
   logic        normalized;
   logic [4:0]  shift;
   logic [15:0] mantissa;
 
   always_comb begin
-    leading_zeros = 5'd27;
+    leading_zeros = 5'd31;
     for (int position = 0; position < 27; position++) begin
       if (product_6[position]) begin
         leading_zeros = 5'(26 - position);

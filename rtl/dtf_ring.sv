@@ -1,7 +1,7 @@
 // Configuration ring in the ring_clk domain with the committed value and the shadow for the core copy.
 module dtf_ring (
   input  logic         ring_clk,
-  input  logic         ring_rst_n,
+  input  logic         ring_reset_n,  // ring_rst_n through its synchronizer
   input  logic         scan_en,
   input  logic         ring_in,
   input  logic         ring_shift,
@@ -21,7 +21,6 @@ module dtf_ring (
   logic         in_q;
   logic         shift_q;
   logic         update_q;
-  logic         reset_q;
   logic         pending;
   logic         want_sync;
   logic         acknowledge_sync;
@@ -31,25 +30,26 @@ module dtf_ring (
   logic         shadow_clk;
 
   // INPUT REGISTERS
-  // The ring inputs, ring_rst_n included, are registered and applied one edge later, so every
-  // gate enable here comes from a register. ring_out shows the bit that the registered shift is
-  // about to move into place, so at the ports the ring behaves as if it had shifted on the edge
-  // that sampled ring_shift.
+  // The ring inputs are registered and applied one edge later, so every gate enable here comes
+  // from a register. ring_out shows the bit that the registered shift is about to move into
+  // place, so at the ports the ring behaves as if it had shifted on the edge that sampled
+  // ring_shift. A shift or commit sampled at an edge where the synchronized reset is low is
+  // dropped, so those of the first two cycles after ring_rst_n rises are ignored.
   always_ff @(posedge ring_clk) begin
-    in_q     <= ring_in;
-    shift_q  <= ring_shift;
-    update_q <= ring_update;
-    reset_q  <= !ring_rst_n;
+    in_q <= ring_in;
   end
 
-  always_comb begin
-    if (reset_q)
-      ring_out = DEFAULTS[0];
-    else if (shift_q)
-      ring_out = shift_value[1];
-    else
-      ring_out = shift_value[0];
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      shift_q  <= 1'b0;
+      update_q <= 1'b0;
+    end else begin
+      shift_q  <= ring_shift;
+      update_q <= ring_update;
+    end
   end
+
+  assign ring_out = shift_q ? shift_value[1] : shift_value[0];
 
   // SYNCHRONIZERS
   dtf_sync u_want_sync (
@@ -67,13 +67,13 @@ module dtf_ring (
   // SHIFT REGISTER
   dtf_clock_gate u_shift_gate (
     .clk        (ring_clk),
-    .enable     (shift_q | reset_q),
+    .enable     (shift_q | !ring_reset_n),
     .test_enable(scan_en),
     .gated_clk  (shift_clk)
   );
 
   always_ff @(posedge shift_clk) begin
-    if (reset_q)
+    if (!ring_reset_n)
       shift_value <= DEFAULTS;
     else
       shift_value <= {in_q, shift_value[159:1]};
@@ -83,13 +83,13 @@ module dtf_ring (
   // update_q commits the value held before the registered shift, which the register still holds.
   dtf_clock_gate u_commit_gate (
     .clk        (ring_clk),
-    .enable     (update_q | reset_q),
+    .enable     (update_q | !ring_reset_n),
     .test_enable(scan_en),
     .gated_clk  (commit_clk)
   );
 
   always_ff @(posedge commit_clk) begin
-    if (reset_q)
+    if (!ring_reset_n)
       committed <= DEFAULTS;
     else
       committed <= shift_value;
@@ -101,7 +101,7 @@ module dtf_ring (
   assign start = !request && !acknowledge_sync && (pending || want_sync);
 
   always_ff @(posedge ring_clk) begin
-    if (reset_q) begin
+    if (!ring_reset_n) begin
       pending <= 1'b0;
       request <= 1'b0;
     end else begin

@@ -1,6 +1,6 @@
 // Di-tau finder tile that clusters one jet at a time and tests its subjets.
 module dtf_tile #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = dtf_pkg::SLOTS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -255,28 +255,24 @@ module dtf_tile #(
   // A fresh distance is offered by the elements whose pipeline delivers one,
   // and the neighbour registers are offered during pair selection, when no
   // pipeline is busy. Each element selects with its own pipeline flag, so the
-  // mode flag drives only the present bits. Entries above SLOTS are absent.
-  logic        tree_start;
-  logic        tree_select_neighbour;
-  logic [3:0]  tree_next_index;
-  logic [15:0] entry_present;
-  logic [21:0] entry_distance [16];
-  logic [3:0]  entry_payload [16];
+  // mode flag drives only the present bits.
+  logic              tree_start;
+  logic              tree_select_neighbour;
+  logic [3:0]        tree_next_index;
+  logic [SLOTS-1:0]  entry_present;
+  logic [21:0]       entry_distance [SLOTS];
+  logic [3:0]        entry_payload [SLOTS];
 
-  for (genvar entry = 0; entry < 16; entry++) begin : tree_entries
-    if (entry < SLOTS) begin : used
-      assign entry_present[entry] = fresh_valid[entry]
-                                  | (tree_select_neighbour & slot_valid[entry] & neighbour_present[entry]);
-      assign entry_distance[entry] = fresh_valid[entry] ? fresh_distance[entry] : neighbour_distance[entry];
-      assign entry_payload[entry] = neighbour_index[entry];
-    end else begin : absent
-      assign entry_present[entry] = 1'b0;
-      assign entry_distance[entry] = '0;
-      assign entry_payload[entry] = '0;
-    end
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : tree_entries
+    assign entry_present[entry] = fresh_valid[entry]
+                                | (tree_select_neighbour & slot_valid[entry] & neighbour_present[entry]);
+    assign entry_distance[entry] = fresh_valid[entry] ? fresh_distance[entry] : neighbour_distance[entry];
+    assign entry_payload[entry] = neighbour_index[entry];
   end
 
-  dtf_min_tree tree (
+  dtf_min_tree #(
+    .SLOTS(SLOTS)
+  ) tree (
     .clk            (core_clk),
     .rst_n          (reset_n),
     .test_enable    (scan_en),

@@ -1,6 +1,6 @@
 // Tile controller that loads a jet, schedules its merges and hands over the result.
 module dtf_tile_ctrl #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = dtf_pkg::SLOTS
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -507,8 +507,8 @@ module dtf_tile_ctrl #(
       unique case (phase)
         IDLE: begin
           if (queue_pop) begin
-            load_count <= (queue_head[6:2] > 5'(SLOTS)) ? 5'(SLOTS) : queue_head[6:2];
-            valid_count <= (queue_head[6:2] > 5'(SLOTS)) ? 5'(SLOTS) : queue_head[6:2];
+            load_count <= queue_head[6:2];
+            valid_count <= queue_head[6:2];
             config_activate <= 1'b1;
             retire <= '1;
             read_counter <= '0;
@@ -635,7 +635,7 @@ module dtf_tile_ctrl #(
 
   always_ff @(posedge jet_clk) begin
     buffer <= queue_head[1:0];
-    truncated <= queue_head[7] | (queue_head[6:2] > 5'(SLOTS));
+    truncated <= queue_head[7];
     framing_error <= queue_head[8];
   end
 

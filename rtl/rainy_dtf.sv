@@ -24,8 +24,9 @@ module rainy_dtf (
   output logic [19:0]  scan_out
 );
 
-  logic             core_reset_n;
   logic             core_synced_n;
+  logic             core_reset_n;
+  logic             ring_reset_n;
   logic [3:0]       beat_valid;
   logic [3:0]       beat_start;
   logic [3:0]       beat_close;
@@ -58,19 +59,30 @@ module rainy_dtf (
   logic             acknowledge;
   logic [159:0]     shadow;
 
-  // RESET
+  // RESETS
+  // Each reset port reaches flip-flops only through the first stage of its own synchronizer.
   dtf_reset_sync u_reset_sync (
     .clk     (clk),
     .rst_n   (rst_n),
+    .synced_n(core_synced_n)
+  );
+
+  dtf_reset_stretch u_reset_stretch (
+    .clk     (clk),
     .synced_n(core_synced_n),
     .reset_n (core_reset_n)
+  );
+
+  dtf_reset_sync u_ring_reset_sync (
+    .clk     (ring_clk),
+    .rst_n   (ring_rst_n),
+    .synced_n(ring_reset_n)
   );
 
   // INPUT
   dtf_input u_input (
     .clk         (clk),
     .rst_n       (core_reset_n),
-    .pin_rst_n   (rst_n),
     .synced_n    (core_synced_n),
     .scan_en     (scan_en),
     .in_valid    (in_valid),
@@ -312,7 +324,6 @@ module rainy_dtf (
   dtf_collector u_collector (
     .clk      (clk),
     .rst_n    (core_reset_n),
-    .pin_rst_n(rst_n),
     .scan_en  (scan_en),
     .res_valid(res_valid),
     .res_data (res_data),
@@ -323,11 +334,9 @@ module rainy_dtf (
   );
 
   // CONFIGURATION
-  // ring_rst_n is sampled on ring_clk like the other ring inputs, so that the ring shifts again
-  // on the first edge after its reset.
   dtf_ring u_ring (
     .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_rst_n),
+    .ring_reset_n(ring_reset_n),
     .scan_en     (scan_en),
     .ring_in     (ring_in),
     .ring_shift  (ring_shift),

@@ -1,5 +1,7 @@
 // verilator lint_off INITIALDLY
-module dtf_tile_tb;
+module dtf_tile_tb #(
+  parameter int SLOTS = dtf_pkg::SLOTS
+);
 
   localparam int RECORDS = 1 << 17;
   localparam int STALL_LIMIT = 20000;
@@ -37,7 +39,9 @@ module dtf_tile_tb;
   logic [2:0]  cfg_addr;
   logic [19:0] cfg_data;
 
-  dtf_tile dut (.*);
+  dtf_tile #(
+    .SLOTS(SLOTS)
+  ) dut (.*);
 
   initial clk = 1'b0;
   always #1 clk = ~clk;
@@ -152,7 +156,7 @@ module dtf_tile_tb;
     if (interval > longest_interval) begin
       longest_interval = interval;
     end
-    if (count == 16) begin
+    if (count == SLOTS) begin
       full_jets++;
       if (interval > longest_full_interval) begin
         longest_full_interval = interval;
@@ -206,6 +210,9 @@ module dtf_tile_tb;
     logic [34:0] words [16];
 
     count = int'(header[4:0]);
+    if (count > SLOTS) begin
+      $fatal(1, "record %0d hands over %0d constituents to a tile of %0d slots", position - 1, count, SLOTS);
+    end
     if (header[7]) begin
       quiesce();
       repeat (8) @(negedge clk);
@@ -243,7 +250,7 @@ module dtf_tile_tb;
     expected_words.push_back(records[position][63:0]);
     expected_counts.push_back(count);
     last_progress = cycle;
-    if (header[7] && count == 16) begin
+    if (header[7] && count == SLOTS) begin
       idle_handover = cycle;
       idle_jet = 1'b1;
     end
@@ -341,8 +348,8 @@ module dtf_tile_tb;
     $display("%s: %0d jets, longest merge interval %0d (full jets %0d over %0d)",
              vectors, handed, longest_interval, longest_full_interval, full_jets);
     if (shortest_full_latency != 0) begin
-      $display("%s: 16-constituent jet into an idle tile, jet_valid to res_valid %0d to %0d cycles",
-               vectors, shortest_full_latency, longest_full_latency);
+      $display("%s: %0d-constituent jet into an idle tile, jet_valid to res_valid %0d to %0d cycles",
+               vectors, SLOTS, shortest_full_latency, longest_full_latency);
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin

@@ -86,10 +86,6 @@ def word(constituent):
     )
 
 
-def stored_order(constituents):
-    return sorted(constituents, key=lambda constituent: -constituent.pt)
-
-
 def uniform_jet(rng, count):
     return [
         model.Constituent(rng.randrange(1 << 14), rng.randrange(-512, 512), rng.randrange(-512, 512), rng.random() < 0.5)
@@ -153,8 +149,11 @@ class Vectors:
                 config.registers[address] | (address << 20) | (int(flag_last) << 23) | (int(immediate) << 24),
             )
 
+    # The tile is handed what the feeder keeps: the SLOTS hardest constituents, with the
+    # truncated flag set when more arrived.
     def jet(self, constituents, config, flags=0, quiesce=False):
-        stored = stored_order(constituents)
+        stored, truncated = model.rank(constituents)
+        flags |= int(truncated)
         slots, _ = model.cluster(model.load(stored))
         result = model.judge(slots, config, bool(flags & 1), bool(flags & 2)).word
         self.add(JET, len(stored) | (flags << 5) | (int(quiesce) << 7))
@@ -171,7 +170,7 @@ class Vectors:
 
     def write(self, path):
         with open(path, "w") as stream:
-            stream.write(HEADER + "\n")
+            stream.write("%s for SLOTS = %d\n" % (HEADER, model.SLOTS))
             for record in self.records + [END << 64]:
                 stream.write("%017x\n" % record)
 
@@ -218,7 +217,7 @@ def tie_vectors(rng):
     ]
     vectors.jet(wrap_jet, config)
 
-    # hard pairs at one position: a zero product with an exponent above 16
+    # hard pairs at one position: a zero product gives (0, 0) even with a pT^2 exponent above 16
     for pt in (8192, 16383):
         hard = [
             model.Constituent(pt, 10, 10, True),
@@ -228,6 +227,15 @@ def tie_vectors(rng):
             model.Constituent(100, -40, -40, True),
         ]
         vectors.jet(hard, config)
+
+    # the zero product of the two hard ones ranks below the soft one's distance of (0, 1)
+    zero_first = [
+        model.Constituent(8192, 0, 0, True),
+        model.Constituent(8192, 0, 0, False),
+        model.Constituent(1, 1, 0, False),
+    ]
+    vectors.jet(zero_first, config)
+
     vectors.jet([model.Constituent(model.PT_MAX, 0, 0, True)] * 16, config)
     vectors.jet([model.Constituent(0, rng.randrange(-512, 512), rng.randrange(-512, 512), False) for _ in range(16)], config)
     return vectors
@@ -296,8 +304,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--seed", type=int, default=20261220)
     parser.add_argument("--random-jets", type=int, default=2000)
+    parser.add_argument("--slots", type=int, default=model.SLOTS, help="tile size other than the model's, 8 to 16")
     arguments = parser.parse_args()
 
+    if not 8 <= arguments.slots <= 16:
+        parser.error("--slots must lie in 8 to 16")
+    model.SLOTS = arguments.slots
     rng = random.Random(arguments.seed)
     sets = {
         "tile_small": small_vectors(rng),

@@ -2,6 +2,7 @@
 
 module rainy_dtf_smoke_tb;
 
+  localparam int  SLOTS = dtf_pkg::SLOTS;
   localparam real PERIOD_NS = 0.7127;
   localparam real RING_PERIOD_NS = 20.0;
   localparam logic [159:0] DEFAULTS = {20'h00000, 20'h0000A, 20'h1FFFF, 20'h00000,
@@ -64,16 +65,19 @@ module rainy_dtf_smoke_tb;
   longint       cycle;
   int           failures;
   int           checked;
-  bit           in_reset;
+  bit           rst_low;          // beats are dropped
+  bit           in_reset;         // from the third edge after rst_n falls, outputs stay low
   int           expected_jet;     // jet of the next word at the pins
   logic [159:0] config_now;
   longint       drop_cycles [$];
+  longint       first_cycles [$];  // in_first beats outside a reset, by their drive cycle
   bit           last_decision;    // the latest in_first judged was accepted
   beat_t        sent [$];         // beats not yet judged
   longint       sent_cycle [$];
   int           sent_expect [$];
   logic [159:0] ring_model;
   logic [159:0] ring_committed;
+  logic [1:0]   ring_seen;        // ring_rst_n as the ring's synchronizer holds it
   bit           watch_ring;
 
   // framing model of the accepted event in progress
@@ -129,8 +133,8 @@ module rainy_dtf_smoke_tb;
   end
 
   // REFERENCE JET
-  // A jet as the top must hand it to its tile: the 16 hardest stored words in descending pt,
-  // ties in arrival order, with the count and the flags.
+  // A jet as the top must hand it to its tile: the SLOTS hardest stored words in descending
+  // pt, ties in arrival order, with the count and the flags.
   function automatic logic [34:0] stored_word(input logic [63:0] word);
     return {word[36:34] inside {3'd1, 3'd2, 3'd3}, word[33:0]};
   endfunction
@@ -151,8 +155,8 @@ module rainy_dtf_smoke_tb;
         end
       ranked.insert(place, word);
     end
-    truncated = ranked.size() > 16;
-    while (ranked.size() > 16)
+    truncated = ranked.size() > SLOTS;
+    while (ranked.size() > SLOTS)
       void'(ranked.pop_back());
     record = '0;
     record[566:560] = {framing_error, truncated, 5'(ranked.size())};
@@ -232,8 +236,19 @@ module rainy_dtf_smoke_tb;
 
   // TILE PORTS
   // What each tile is written, handed over and configured with, and the words it gives back.
+  // A tile holds its port registers in reset for the first four edges at which it samples its
+  // rst_n high, so nothing may reach it then.
+  int tile_awake [8];
+
   for (genvar k = 0; k < 8; k++) begin : g_tile_watch
     always @(negedge clk) begin
+      if (dut.tile_rst_n[k] !== 1'b1)
+        tile_awake[k] = 0;
+      else if (tile_awake[k] < 5)
+        tile_awake[k]++;
+      if (tile_awake[k] inside {[1:4]} && (dut.wr_en[k] === 1'b1 || dut.jet_valid[k] === 1'b1
+          || dut.res_ack[k] === 1'b1 || dut.cfg_valid[k / 2] === 1'b1))
+        fail($sformatf("tile %0d: input while its port registers are still in reset", k));
       if (dut.tile_rst_n[k] === 1'b1 && !in_reset) begin
         if (dut.wr_en[k] === 1'b1)
           tile_memory[k][dut.wr_addr[k]] = dut.wr_data[k];
@@ -273,11 +288,26 @@ module rainy_dtf_smoke_tb;
 
   // OUTPUT MONITOR
   // Each word at the pins is the next one that the tile of its jet gave back.
+  bit early_window;    // the first two edges after rst_n falls
+  int early_results;   // results that left at them
+
   always @(negedge clk) begin
+    if (early_window && out_valid === 1'b1)
+      early_results++;
     if (in_reset && (out_valid === 1'b1 || out_drop === 1'b1))
-      fail("out_valid or out_drop while rst_n is low");
-    if (out_drop === 1'b1)
+      fail("out_valid or out_drop after the core reset took effect");
+    while (first_cycles.size() > 0 && first_cycles[0] < cycle - 8)
+      void'(first_cycles.pop_front());
+    if (out_drop === 1'b1) begin
+      bit started;
+      started = 0;
+      foreach (first_cycles[i])
+        if (cycle - first_cycles[i] inside {[1:4]})
+          started = 1;
+      if (!started)
+        fail("out_drop with no in_first outside a reset 1 to 4 cycles before");
       drop_cycles.push_back(cycle);
+    end
     if (out_valid === 1'b1) begin
       if (tile_words[expected_jet].size() == 0)
         fail($sformatf("result %h for jet %0d, which its tile never gave", out_data, expected_jet));
@@ -304,7 +334,7 @@ module rainy_dtf_smoke_tb;
         if (dut.g_feeder[k].u_feeder.beat_hit && dut.g_feeder[k].u_feeder.sealed)
           fail($sformatf("feeder %0d: hit while its last jet is still written", k));
         if (dut.g_feeder[k].u_feeder.beat_hit && dut.g_feeder[k].u_feeder.marker
-            && dut.g_feeder[k].u_feeder.remaining != 5'd0)
+            && dut.g_feeder[k].u_feeder.remaining != 0)
           fail($sformatf("feeder %0d: framing close with the jet not written", k));
         if (dut.g_feeder[k].u_feeder.start && (dut.g_feeder[k].u_feeder.sealed
             || (dut.g_feeder[k].u_feeder.open && !dut.g_feeder[k].u_feeder.marker)))
@@ -323,8 +353,10 @@ module rainy_dtf_smoke_tb;
   end
 
   // RING MODEL
+  // ring_rst_n takes two edges through its synchronizer: the ring clears at the third edge
+  // after it falls, and ignores shifts and commits at the first two edges after it rises.
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) begin
+    if (ring_seen[1] !== 1'b1) begin
       ring_model = DEFAULTS;
       ring_committed = DEFAULTS;
     end else begin
@@ -333,6 +365,7 @@ module rainy_dtf_smoke_tb;
       if (ring_shift === 1'b1)
         ring_model = {ring_in, ring_model[159:1]};
     end
+    ring_seen = {ring_seen[0], ring_rst_n};
   end
 
   always @(negedge ring_clk)
@@ -361,10 +394,12 @@ module rainy_dtf_smoke_tb;
     in_last <= beat[130];
     in_keep <= beat[129:128];
     in_data <= beat[127:0];
-    if (!in_reset) begin
+    if (!rst_low) begin
       sent.push_back(beat);
       sent_cycle.push_back(cycle);
       sent_expect.push_back(rule);
+      if (beat[131])
+        first_cycles.push_back(cycle);
     end
     @(posedge clk);
     #(SKEW_NS);
@@ -521,6 +556,109 @@ module rainy_dtf_smoke_tb;
     ring_rst_n <= 1'b1;
   endtask
 
+  // CORE RESET
+  // rst_n falls a little after an edge. Results and out_drop at the first two edges after it
+  // are still true ones, so the model forgets the work in flight only at the third, where the
+  // core clears.
+  longint rise_cycle;
+
+  task automatic core_reset_fall();
+    #(PERIOD_NS * 0.4) rst_n <= 1'b0;
+    rst_low = 1;
+    early_results = 0;
+    fork
+      begin
+        @(posedge clk);
+        early_window = 1;
+        repeat (2) @(posedge clk);
+        #(SKEW_NS);
+        early_window = 0;
+        in_reset = 1;
+        expected_jet = 0;
+        model_open = 0;
+        finished_count = accepted_count;
+        for (int k = 0; k < 8; k++) begin
+          jet_expected[k].delete();
+          jet_delivered[k].delete();
+          tile_words[k].delete();
+        end
+      end
+    join_none
+    @(posedge clk);
+    #(SKEW_NS);
+  endtask
+
+  task automatic core_reset_rise();
+    rst_n <= 1'b1;
+    rst_low = 0;
+    in_reset = 0;
+    rise_cycle = cycle;
+  endtask
+
+  // RESET EDGES
+  // Edges are counted from each fall and rise of a reset port, and the internal reset is read
+  // as each edge finds it.
+  bit core_fell;
+  bit ring_fell;
+  int core_low_edges;
+  int core_high_edges;
+  int core_clear_edge;
+  int core_clear_last;
+  int core_release_edge;
+  int ring_low_edges;
+  int ring_high_edges;
+  int ring_clear_edge;
+  int ring_clear_last;
+  int ring_release_edge;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      core_fell = core_fell || core_high_edges > 0;
+      core_low_edges++;
+      core_high_edges = 0;
+      if (dut.core_reset_n === 1'b0 && core_clear_edge == 0)
+        core_clear_edge = core_low_edges;
+    end else begin
+      if (core_high_edges == 0 && core_fell) begin
+        if (core_clear_edge != 3)
+          fail($sformatf("core registers cleared at edge %0d after rst_n fell", core_clear_edge));
+        core_clear_last = core_clear_edge;
+      end
+      if (core_high_edges == 0) begin
+        core_fell = 0;
+        core_clear_edge = 0;
+      end
+      core_low_edges = 0;
+      core_high_edges++;
+      if (dut.core_reset_n === 1'b0)
+        core_release_edge = core_high_edges;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0) begin
+      ring_fell = ring_fell || ring_high_edges > 0;
+      ring_low_edges++;
+      ring_high_edges = 0;
+      if (dut.ring_reset_n === 1'b0 && ring_clear_edge == 0)
+        ring_clear_edge = ring_low_edges;
+    end else begin
+      if (ring_high_edges == 0 && ring_fell) begin
+        if (ring_clear_edge != 3)
+          fail($sformatf("ring registers cleared at edge %0d after ring_rst_n fell", ring_clear_edge));
+        ring_clear_last = ring_clear_edge;
+      end
+      if (ring_high_edges == 0) begin
+        ring_fell = 0;
+        ring_clear_edge = 0;
+      end
+      ring_low_edges = 0;
+      ring_high_edges++;
+      if (dut.ring_reset_n === 1'b0)
+        ring_release_edge = ring_high_edges;
+    end
+  end
+
   // FIGURES
   longint first_cycle;
   longint jet_valid_cycle [8];
@@ -549,8 +687,49 @@ module rainy_dtf_smoke_tb;
   int           sizes [8];
   int           min_gap_normal;
   int           min_gap_framing;
-  longint       rise_cycle;
   longint       first_accept_after_reset;
+  bit           first_refused;
+  string        outcome;
+
+  // After rst_n rises: the event of the first cycle may be dropped or refused, those within
+  // 32 cycles are refused, and from 256 cycles on they are accepted.
+  task automatic after_core_reset(output longint first_accept, output bit refused);
+    int empty [8];
+    foreach (empty[j])
+      empty[j] = 0;
+    build_event(empty, 8, 16383, 0);
+    send_event(SILENT);
+    idle(2);
+    refused = 0;
+    foreach (drop_cycles[i])
+      if (drop_cycles[i] - rise_cycle inside {[1:4]})
+        refused = 1;
+    send_event(REFUSE);
+    first_accept = -1;
+    while (first_accept < 0 && cycle < rise_cycle + 400) begin
+      longint start;
+      idle(8);
+      start = cycle;
+      send_event(cycle - rise_cycle <= 32 ? REFUSE : (cycle - rise_cycle >= 256 ? ACCEPT : EITHER));
+      idle(6);
+      if (last_decision)
+        first_accept = start - rise_cycle;
+    end
+    drain();
+    for (int k = 0; k < 8; k++)
+      if (tile_config[k] !== config_now)
+        fail($sformatf("tile %0d holds configuration %h after the core reset, expected %h", k,
+                       tile_config[k], config_now));
+  endtask
+
+  task automatic wait_output();
+    longint start;
+    start = cycle;
+    while (out_valid !== 1'b1 && cycle < start + 2000)
+      idle(1);
+    if (out_valid !== 1'b1)
+      fail("no result to cut with a core reset");
+  endtask
 
   initial begin
     rst_n <= 1'b0;
@@ -567,10 +746,12 @@ module rainy_dtf_smoke_tb;
     scan_in <= '0;
     failures = 0;
     checked = 0;
+    rst_low = 1;
     in_reset = 1;
     expected_jet = 0;
     model_open = 0;
     watch_ring = 0;
+    ring_seen = 2'b00;
     drop_delay_max = 0;
     drop_delay_min = 99;
     accepted_count = 0;
@@ -586,16 +767,15 @@ module rainy_dtf_smoke_tb;
     config_b = {$urandom, $urandom, $urandom, $urandom, $urandom};
     clear_figures();
 
-    // both resets
+    // both resets, and the ring's first shift at the third edge after its reset
     repeat (6) @(posedge ring_clk);
     watch_ring = 1;
     #1;
     ring_rst_n <= 1'b1;
     @(posedge clk);
     #(SKEW_NS);
-    rst_n <= 1'b1;
-    in_reset = 0;
-    @(posedge ring_clk);
+    core_reset_rise();
+    repeat (2) @(posedge ring_clk);
     #1;
     ring_shift_bits(config_a, 0, 160, 0);
     ring_commit();
@@ -610,9 +790,11 @@ module rainy_dtf_smoke_tb;
     drain();
     $display("ordinary events: %0d results checked", checked);
 
-    // more than 16 constituents, with ties
+    // SLOTS constituents and more, with ties
     foreach (sizes[j])
       sizes[j] = 0;
+    sizes[0] = SLOTS;
+    sizes[1] = SLOTS + 1;
     sizes[2] = 23;
     sizes[5] = 17;
     build_event(sizes, 8, 7, 0);
@@ -733,9 +915,9 @@ module rainy_dtf_smoke_tb;
     drain();
     $display("commit during a copy: second commit delivered after %0.1f ns", delivered_time - commit_time);
 
-    // ring reset alone, the core keeps its copy
+    // ring reset alone, the core keeps its copy, and shifts right after it
     ring_shift_bits(config_a, 0, 70, 0);
-    ring_reset_pulse(2);
+    ring_reset_pulse(4);
     ring_shift_bits(config_a, 0, 40, 0);
     idle(10);
     random_event(ACCEPT);
@@ -750,18 +932,7 @@ module rainy_dtf_smoke_tb;
     for (int i = 0; i < event_beats.size() / 2; i++)
       drive(event_beats[i], i == 0 ? ACCEPT : EITHER);
     idle(6);
-    #(PERIOD_NS * 0.4) rst_n <= 1'b0;
-    @(posedge clk);
-    #(SKEW_NS);
-    in_reset = 1;
-    expected_jet = 0;
-    model_open = 0;
-    finished_count = accepted_count;
-    for (int k = 0; k < 8; k++) begin
-      jet_expected[k].delete();
-      jet_delivered[k].delete();
-      tile_words[k].delete();
-    end
+    core_reset_fall();
     for (int i = event_beats.size() / 2; i < event_beats.size(); i++)
       drive(event_beats[i], EITHER);
     random_event(EITHER);
@@ -771,34 +942,41 @@ module rainy_dtf_smoke_tb;
     #1;
     ring_commit();
     idle($urandom_range(30));
-    rst_n <= 1'b1;
-    in_reset = 0;
-    rise_cycle = cycle;
+    core_reset_rise();
     config_now = ring_committed;
-    foreach (sizes[j])
-      sizes[j] = 0;
-    build_event(sizes, 8, 16383, 0);
-    send_event(SILENT);
-    idle(2);
-    send_event(REFUSE);
-    first_accept_after_reset = -1;
-    while (first_accept_after_reset < 0 && cycle < rise_cycle + 400) begin
-      longint start;
-      idle(8);
-      start = cycle;
-      send_event(cycle - rise_cycle <= 32 ? REFUSE : (cycle - rise_cycle >= 256 ? ACCEPT : EITHER));
-      idle(6);
-      if (last_decision)
-        first_accept_after_reset = start - rise_cycle;
-    end
-    drain();
-    $display("core reset: first event accepted %0d cycles after rst_n rose", first_accept_after_reset);
-    for (int k = 0; k < 8; k++)
-      if (tile_config[k] !== config_now)
-        fail($sformatf("tile %0d holds configuration %h after the core reset, expected %h", k,
-                       tile_config[k], config_now));
+    after_core_reset(first_accept_after_reset, first_refused);
+    outcome = first_refused ? "refused" : "dropped without out_drop";
+    $display("core reset: event of the first cycle after it %s, first event accepted %0d cycles after rst_n rose",
+             outcome, first_accept_after_reset);
     random_event(ACCEPT);
     drain();
+
+    // core reset while results leave, the first two of them still true ones, and a commit
+    // early in the reset whose copy waits for the core when the reset ends
+    foreach (sizes[j])
+      sizes[j] = 2;
+    build_event(sizes, 8, 16383, 1);
+    send_event(ACCEPT);
+    wait_output();
+    core_reset_fall();
+    idle(4);
+    @(posedge ring_clk);
+    #1;
+    ring_commit();
+    idle(200);
+    core_reset_rise();
+    config_now = ring_committed;
+    after_core_reset(first_accept_after_reset, first_refused);
+    outcome = first_refused ? "refused" : "dropped without out_drop";
+    $display("core reset with a copy waiting: %0d results left at the first two edges", early_results);
+    $display("core reset with a copy waiting: event of the first cycle after it %s, first event accepted %0d cycles after rst_n rose",
+             outcome, first_accept_after_reset);
+    random_event(ACCEPT);
+    drain();
+    $display("core reset: cleared at edge %0d after rst_n fell, in effect through edge %0d after it rose",
+             core_clear_last, core_release_edge);
+    $display("ring reset: cleared at edge %0d after ring_rst_n fell, in effect through edge %0d after it rose",
+             ring_clear_last, ring_release_edge);
 
     // collection with every result ready at once
     clear_figures();
