@@ -24,9 +24,10 @@ SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE="$(call setting,$(1),dont_use)" THREADS=$(TH
 endef
 
 # pnr LEVEL SCRIPT LOG [CORNER]
+PNR_HOOKS := tools/hooks.tcl
 define pnr
 @echo "$(1): $(3)"
-@LEVEL=$(1) CORNER=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+@LEVEL=$(1) CORNER=$(4) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
   $(PNR) -log build/$(1)/$(3).log $(2) > /dev/null 2>&1 \
   || { grep -m 20 'ERROR\|Error' build/$(1)/$(3).log; exit 1; }
 endef
@@ -43,6 +44,18 @@ build/$(TILE)/scan.odb: build/$(TILE)/scan.key
 
 build/$(TILE)/place.odb: build/$(TILE)/place.key
 	$(call pnr,$(TILE),flow/place.tcl,place)
+
+build/$(TILE)/cts.odb: build/$(TILE)/cts.key
+	$(call pnr,$(TILE),flow/cts.tcl,cts)
+
+build/$(TILE)/grt.odb: build/$(TILE)/grt.key
+	$(call pnr,$(TILE),flow/grt.tcl,grt)
+
+build/$(TILE)/route.odb: build/$(TILE)/route.key
+	$(call pnr,$(TILE),flow/route.tcl,route)
+
+build/$(TILE)/final.odb: build/$(TILE)/final.key
+	$(call pnr,$(TILE),flow/final.tcl,final)
 
 build/$(TILE)/congestion.rpt: build/$(TILE)/congestion.key
 	$(call pnr,$(TILE),flow/congestion.tcl,congestion)
@@ -68,6 +81,23 @@ build/$(TOP)/scan.odb: build/$(TOP)/scan.key
 
 build/$(TOP)/place.odb: build/$(TOP)/place.key
 	$(call pnr,$(TOP),flow/place.tcl,place)
+
+build/$(TOP)/cts.odb: build/$(TOP)/cts.key
+	$(call pnr,$(TOP),flow/cts.tcl,cts)
+
+build/$(TOP)/grt.odb: build/$(TOP)/grt.key
+	$(call pnr,$(TOP),flow/grt.tcl,grt)
+
+build/$(TOP)/route.odb: build/$(TOP)/route.key
+	$(call pnr,$(TOP),flow/route.tcl,route)
+
+build/$(TOP)/final.odb: build/$(TOP)/final.key
+	$(call pnr,$(TOP),flow/final.tcl,final)
+
+$(TOP_VIEWS) &: build/$(TOP)/views.key
+	$(call pnr,$(TOP),flow/views.tcl,views_ss,SS)
+	$(call pnr,$(TOP),flow/views.tcl,views_tt,TT)
+	$(call pnr,$(TOP),flow/views.tcl,views_ff,FF)
 
 build/$(TOP)/congestion.rpt: build/$(TOP)/congestion.key
 	$(call pnr,$(TOP),flow/congestion.tcl,congestion)
