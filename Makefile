@@ -9,26 +9,39 @@ TILE_RTL := $(shell python3 flow/rtl_files.py $(TILE) 2>/dev/null)
 TOP_RTL := $(shell python3 flow/rtl_files.py $(TOP) --stop $(TILE) 2>/dev/null)
 TILE_VIEWS := build/$(TILE)/$(TILE).lef build/$(TILE)/$(TILE)_ss.lib build/$(TILE)/$(TILE)_tt.lib \
               build/$(TILE)/$(TILE)_ff.lib
+TOP_VIEWS := build/$(TOP)/$(TOP).lef build/$(TOP)/$(TOP)_ss.lib build/$(TOP)/$(TOP)_tt.lib \
+             build/$(TOP)/$(TOP)_ff.lib
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_LAYOUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 STAMP := python3 flow/stamp.py
 
 # A value of a level's settings file, such as its dont_use list
 setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' flow/$(1)_settings.tcl)
 
-.PHONY: all tile top synth-tile floorplan-tile scan-tile place-tile views-tile congestion-tile \
-        synth-top floorplan-top scan-top place-top congestion-top outline-tile outline-top pins \
-        check-floorplan early-tile early-top pictures test clean-flow FORCE
+.DELETE_ON_ERROR:
+
+.PHONY: all tile top synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile \
+        gds-tile views-tile congestion-tile synth-top floorplan-top scan-top place-top cts-top grt-top \
+        route-top final-top gds-top views-top congestion-top outline-tile outline-top pins check-floorplan \
+        check-chains early-tile early-top pictures routed-pictures test clean-flow FORCE
 
 all: tile top
 
-tile: place-tile views-tile congestion-tile
-top: place-top congestion-top
+tile: gds-tile views-tile
+top: gds-top views-top
 
 synth-tile: build/$(TILE)/synth.v
 floorplan-tile: build/$(TILE)/floorplan.odb
 scan-tile: build/$(TILE)/scan.odb
 place-tile: build/$(TILE)/place.odb
+cts-tile: build/$(TILE)/cts.odb
+grt-tile: build/$(TILE)/grt.odb
+route-tile: build/$(TILE)/route.odb
+final-tile: build/$(TILE)/final.odb
+gds-tile: build/$(TILE)/final.gds
 views-tile: $(TILE_VIEWS)
 congestion-tile: build/$(TILE)/congestion.rpt
 
@@ -36,14 +49,21 @@ synth-top: build/$(TOP)/synth.v
 floorplan-top: build/$(TOP)/floorplan.odb
 scan-top: build/$(TOP)/scan.odb
 place-top: build/$(TOP)/place.odb
+cts-top: build/$(TOP)/cts.odb
+grt-top: build/$(TOP)/grt.odb
+route-top: build/$(TOP)/route.odb
+final-top: build/$(TOP)/final.odb
+gds-top: build/$(TOP)/final.gds
+views-top: $(TOP_VIEWS)
 congestion-top: build/$(TOP)/congestion.rpt
 
 # STAGE KEYS
 # A stage runs again when the content of what it reads changes, not its date: each key is a
 # hash of the stage's inputs, rewritten only when that hash moves.
-FLOW_COMMON := flow/setup.tcl flow/constraints.tcl flow/stamp.py tools/flow.mk
+FLOW_COMMON := flow/setup.tcl flow/constraints.tcl flow/stamp.py tools/flow.mk tools/hooks.tcl
 TILE_SDC := constraints/$(TILE).func.sdc constraints/$(TILE).ports.sdc
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).ports.sdc
+REPORTS := flow/report_stage.tcl flow/report_clock.tcl
 
 build/$(TILE)/synth.key: FORCE
 	@test -n "$(TILE_RTL)" || { python3 flow/rtl_files.py $(TILE); exit 1; }
@@ -56,8 +76,18 @@ build/$(TILE)/scan.key: build/$(TILE)/floorplan.odb FORCE
 build/$(TILE)/place.key: build/$(TILE)/scan.odb FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/$(TILE)_settings.tcl \
 	  $(TILE_SDC) $(FLOW_COMMON)
-build/$(TILE)/views.key: build/$(TILE)/place.odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/cts.key: build/$(TILE)/place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/grt.key: build/$(TILE)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/grt.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/route.key: build/$(TILE)/grt.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/final.key: build/$(TILE)/route.odb FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/gds.key: build/$(TILE)/final.def FORCE
+	@$(STAMP) $@ $< flow/gds.py $(CELL_LAYOUTS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
+build/$(TILE)/views.key: build/$(TILE)/final.odb build/$(TILE)/final.spef FORCE
+	@$(STAMP) $@ build/$(TILE)/final.odb build/$(TILE)/final.spef flow/views.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/congestion.key: build/$(TILE)/place.odb FORCE
 	@$(STAMP) $@ $< flow/congestion.tcl flow/strip_usage.py flow/$(TILE)_settings.tcl $(FLOW_COMMON)
 
@@ -76,6 +106,20 @@ build/$(TOP)/place.key: build/$(TOP)/scan.odb $(TILE_VIEWS) FORCE
 	  $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/congestion.key: build/$(TOP)/place.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/congestion.tcl flow/strip_usage.py flow/$(TOP)_settings.tcl flow/$(TOP)_outline.tcl $(FLOW_COMMON)
+build/$(TOP)/cts.key: build/$(TOP)/place.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/cts.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/grt.key: build/$(TOP)/cts.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/grt.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/route.key: build/$(TOP)/grt.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/route.tcl flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/final.key: build/$(TOP)/route.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/final.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+# The top's GDS takes the tile's whole, so the tile's layout is part of its key.
+build/$(TOP)/gds.key: build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef FORCE
+	@$(STAMP) $@ build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef flow/gds.py \
+	  $(CELL_LAYOUTS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
+build/$(TOP)/views.key: build/$(TOP)/final.odb build/$(TOP)/final.spef $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ build/$(TOP)/final.odb build/$(TOP)/final.spef $(TILE_VIEWS) flow/views.tcl $(TOP_SDC) $(FLOW_COMMON)
 
 # OUTLINE AND PINS
 # The tile's outline is derived once from its first synthesis and then kept, and the die
@@ -94,6 +138,27 @@ check-floorplan: build/$(TILE)/place.def build/$(TOP)/place.def
 	python3 scripts/check_floorplan.py --level $(TOP) --def build/$(TOP)/place.def
 
 build/%/place.def: build/%/place.odb ;
+build/%/final.def build/%/final.spef build/%/final.v build/%/final.sdc: build/%/final.odb ;
+
+# GDS
+# KLayout streams the routed DEF with the kit's layer map and takes every cell's layout from
+# the GDS files by name. The SRAM is a black box with no layout of its own.
+define gds
+@echo "$(1): gds"
+@python3 flow/gds.py --def build/$(1)/final.def --tech $(LAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(3) \
+  --gds $(CELL_LAYOUTS) $(2) --allow-empty 'fakeregfile_.*' --out $@ > build/$(1)/gds.log 2>&1 \
+  || { tail -n 5 build/$(1)/gds.log; exit 1; }
+endef
+
+build/$(TILE)/final.gds: build/$(TILE)/gds.key
+	$(call gds,$(TILE))
+build/$(TOP)/final.gds: build/$(TOP)/gds.key
+	$(call gds,$(TOP),build/$(TILE)/final.gds,build/$(TILE)/$(TILE).lef)
+
+# SCAN CHAINS AFTER THE TREE
+check-chains: build/$(TILE)/final.def build/$(TOP)/final.def
+	python3 scripts/check_scan.py --level $(TILE) --def build/$(TILE)/final.def
+	python3 scripts/check_scan.py --level $(TOP) --def build/$(TOP)/final.def
 
 # The sign-off command's early run holds each level's constraints and taps to the
 # specification on the placed DEF. Each run gets a folder of its own, which it empties.
@@ -111,11 +176,21 @@ build/%/place.png: build/%/place.odb
 	QT_QPA_PLATFORM=offscreen LEVEL=$* PICTURE_DEF=build/$*/place.def PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*) openroad -threads 4 -exit -no_splash flow/picture.tcl > build/$*/picture.log 2>&1
 
+# The routed pictures are kept with the run records, so they are drawn small.
+ROUTED_RESOLUTION_$(TILE) := 0.3
+ROUTED_RESOLUTION_$(TOP) := 0.6
+routed-pictures: runs/$(TILE)_routed.png runs/$(TOP)_routed.png
+
+runs/%_routed.png: build/%/final.def
+	QT_QPA_PLATFORM=offscreen LEVEL=$* PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=$(ROUTED_RESOLUTION_$*) openroad -threads 4 -exit -no_splash flow/picture.tcl > build/$*/routed_picture.log 2>&1
+
 test:
-	@echo "no test is wired into this target yet"; exit 1
+	bash scripts/run_tests.sh
 
 clean-flow:
 	rm -rf build/$(TILE) build/$(TOP)
 
 include tools/flow.mk
 include tools/sim.mk
+include mk/checks.mk

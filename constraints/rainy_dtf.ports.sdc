@@ -20,7 +20,10 @@ set_max_delay $ring_port_delay -ignore_clock_latency -from [get_ports ring_rst_n
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without the driver, whose delay would otherwise sit in every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # STREAM

@@ -5,8 +5,9 @@ The macro is eight hardened ``dtf_tile`` blocks in two rows of four over a
 strip of the top's own logic along the south edge. Every port of both levels
 lies on its south edge, and the data enter at the west and leave at the east.
 The flow's settings are in ``flow/dtf_tile_settings.tcl`` and
-``flow/rainy_dtf_settings.tcl``. Figures from placement rest on ideal clocks,
-estimated wires and the SRAM's typical-only view, so they are estimates.
+``flow/rainy_dtf_settings.tcl``. Figures from placement rest on ideal clocks
+and estimated wires, and every figure that touches the SRAM rests on its
+typical-only view.
 
 Tile
 ----
@@ -14,21 +15,23 @@ Tile
 Outline
 ~~~~~~~
 
-The outline was derived once, from the first synthesis of the complete tile
-RTL, by ``flow/outline.py``, and is kept in ``flow/dtf_tile_outline.tcl``.
-Later syntheses do not move it.
+The outline is derived from the first synthesis of the complete tile RTL by
+``flow/outline.py`` and kept in ``flow/dtf_tile_outline.tcl``. Later syntheses
+do not move it. It was derived again when the tile went from 16 to 11 slots
+(``SLOTS`` in ``rtl/dtf_pkg.sv``), which took the tile from 47,739 to 38,066
+cells.
 
 =====================================  ==================
 item                                   value
 =====================================  ==================
-synthesized cells                      47,739
-flip-flops                             9,546
-standard-cell area (LEF)               7,167.0 um2
-scan flip-flops (SDFH over DFFHQN)     +695.9 um2
+synthesized cells                      38,066
+flip-flops                             7,479
+standard-cell area (LEF)               5,725.6 um2
+scan flip-flops (SDFH over DFFHQN)     +545.2 um2
 SRAM ``fakeregfile_64x64``             234.1 um2
-core at 68% utilization                11,907.3 um2
+core at 68% utilization                9,566.0 um2
 core margin                            1.08 um each side
-outline                                131.328 x 94.500 um
+outline                                119.232 x 84.240 um
 =====================================  ==================
 
 The core area is the cells with their scan flip-flops and the SRAM over the
@@ -83,19 +86,19 @@ Pins
 ~~~~
 
 All 151 tile ports are on the south edge on M5, evenly spread from 4 um off
-the west corner to 4 um west of the SRAM (0.76 um apart). West to east:
+the west corner to 4 um west of the SRAM (0.68 um apart). West to east:
 
 ====================================  =========  ===========
 group                                 direction  x (um)
 ====================================  =========  ===========
-``res_data[0..63]``, ``res_valid``,   out        4.0 to 54.9
+``res_data[0..63]``, ``res_valid``,   out        4.0 to 49.5
 ``jet_done``, ``scan_out[0..1]``
-``clk``                               in         55.6
-``rst_n``, ``scan_en``,               in         56.4 to 59.4
+``clk``                               in         50.1
+``rst_n``, ``scan_en``,               in         50.8 to 53.5
 ``scan_in[0..1]``, ``res_ack``
-``cfg_*``                             in         60.2 to 78.4
-``jet_*``                             in         79.2 to 86.0
-``wr_en``, ``wr_addr``, ``wr_data``   in         86.7 to 117.9
+``cfg_*``                             in         54.2 to 70.5
+``jet_*``                             in         71.2 to 77.3
+``wr_en``, ``wr_addr``, ``wr_data``   in         78.0 to 105.8
 ====================================  =========  ===========
 
 The exact order is written by ``flow/pin_order.py`` into ``flow/dtf_tile.pins``.
@@ -113,11 +116,11 @@ their skew.
 
 The farthest top register that drives or receives a tile pin sits in the
 feeder slice under the column, at the top of the strip (y = 16.2 um). A north
-tile's pins are at y = 16.2 + 94.5 + 9.72 = 120.4 um, so a wire runs about
-105 um north on M7 over the south tile, where no repeater can stand, and up to
-65 um east or west inside the strip, 170 um in all. With the kit's M7 figures
-(12.5 ohm and 0.147 fF per um) the unbuffered 105 um stretch alone is
-1.3 kohm and 15 fF.
+tile's pins are at y = 16.2 + 84.24 + 9.72 = 110.2 um, so a wire runs about
+94 um north on M7 over the south tile, where no repeater can stand, and up to
+60 um east or west inside the strip, 155 um in all. With the kit's M7 figures
+(12.5 ohm and 0.147 fF per um) the unbuffered 94 um stretch alone is
+1.2 kohm and 14 fF.
 
 ===========================================  ==========
 top's share, north tile, SS                  ps
@@ -132,10 +135,7 @@ total                                        about 200
 
 The tile is given 400 ps outside on every input and output, which leaves the
 top 200 ps of margin for its repeaters and skew. The tile keeps
-712.7 - 25 - 400 = 287.7 ps for its own part of each port path. At placement it
-uses at most 109 ps on an input (``wr_en`` to the write port's clock gate,
-including its setup) and 196 ps on an output (the end of scan chain 1 to
-``scan_out[1]``).
+712.7 - 25 - 400 = 287.7 ps for its own part of each port path.
 
 =============================  =======  =======  ======================
 ports                          -max     -min     clock
@@ -145,11 +145,13 @@ every output                   400 ps   0        ``clk``, mean arrival
 =============================  =======  =======  ======================
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` (a repeater of the top) and outputs
-see 14 fF, the 90 um of M7 that a north tile's output drives before its first
-repeater. The tile's views are written at SS, TT and FF, each corner in a
-session of its own and without the driver, whose delay would otherwise land in
-every arc of a view. The top's typical corner needs the TT view, or sign-off
-takes the tile for a block with a typical view alone.
+see 14 fF, the 94 um of M7 that a north tile's output drives before its first
+repeater. The tile's views are written from the routed tile with its
+extracted wires and propagated tree, at SS, TT and FF, each corner in a session
+of its own and without the driver, whose delay would otherwise land in every
+arc of a view. The top's typical corner needs the TT view, or sign-off takes
+the tile for a block with a typical view alone. The top's own views are
+written the same way.
 
 Top
 ---
@@ -157,7 +159,7 @@ Top
 Die
 ~~~
 
-The strip height follows from the top's synthesized area at 62% utilization
+The strip height follows from the top's synthesized area at 50% utilization
 over the strip, which is the top's own placement region. The channels hold
 only repeaters and pipeline registers. ``flow/outline.py`` writes the result
 into ``flow/rainy_dtf_outline.tcl``.
@@ -165,17 +167,21 @@ into ``flow/rainy_dtf_outline.tcl``.
 ==========================================  ======================
 item                                        value
 ==========================================  ======================
-top cells (first synthesis)                 30,543, 4,584.3 um2
-scan flip-flops                             6,270, +457.1 um2
+top cells (synthesis, 11 slots)             22,894, 3,442.4 um2
+scan flip-flops                             4,977, +362.8 um2
 strip height                                16.2 um (with the 1.08 um core margin)
 channels between columns, between rows      8.64 um, 9.72 um
 edge margin west, east and north            1.728 um
-die                                         554.688 x 216.648 um
-ratio                                       2.56 : 1, long edge south
+die                                         506.304 x 196.128 um
+ratio                                       2.58 : 1, long edge south
 ==========================================  ======================
 
-The tile outline was derived with the planned 20 um strip. The top came out
-smaller than that plan, so the die is a little flatter than 2.5:1.
+The strip carries the whole stream east on its horizontal layers, and that
+wiring does not shrink with the top's cells. At 62% the strip came out
+13.5 um tall and its detailed route did not close (1,270 violations). At 50% it
+is 16.2 um, as tall as before the tile shrank, and it routes clean. The tile
+outline was derived with the planned 20 um strip, so the die is a little
+flatter than 2.5:1.
 
 Tiles
 ~~~~~
@@ -185,7 +191,7 @@ above them, as the top's RTL assumes: each column's two feeder slices lie under
 their tiles, and the result bus runs east through the columns in jet order.
 Tiles are never mirrored, so every north tile's pins face the middle channel.
 The tile at column x and row y has its origin at
-(1.728 + x (131.328 + 8.64), 16.2 + y (94.5 + 9.72)) um.
+(1.728 + x (119.232 + 8.64), 16.2 + y (84.24 + 9.72)) um.
 
 - Rows are cut 0.54 um around each tile.
 - Soft placement blockages cover the channels and the north margin, so that the
@@ -195,7 +201,7 @@ Pins
 ~~~~
 
 All 249 ports are on the south edge on M5, evenly spread from 4 um to
-550.7 um (2.2 um apart), inputs west of outputs. Buses run LSB first from west
+502.3 um (2.0 um apart), inputs west of outputs. Buses run LSB first from west
 to east, and the stream is lane-major: ``in_data[0..63]`` (lane 0), then
 ``in_data[64..127]`` (lane 1). ``flow/pin_order.py`` writes the order into
 ``flow/rainy_dtf.pins``.
@@ -203,17 +209,17 @@ to east, and the stream is lane-major: ``in_data[0..63]`` (lane 0), then
 ==============================================  =====  ==================
 group                                           dir    x (um)
 ==============================================  =====  ==================
-``rst_n``, ``in_valid``, ``in_first``,          in     4.0 to 15.0
+``rst_n``, ``in_valid``, ``in_first``,          in     4.0 to 14.0
 ``in_last``, ``in_keep[0..1]``
-``in_data[0..127]``                             in     17.2 to 297.2
-``ring_rst_n``, ``ring_clk``, ``ring_in``,      in     299.4 to 308.2
+``in_data[0..127]``                             in     16.0 to 271.3
+``ring_rst_n``, ``ring_clk``, ``ring_in``,      in     273.2 to 281.3
 ``ring_shift``, ``ring_update``
-``scan_en``, ``scan_in[0..19]``                 in     310.4 to 354.5
-``clk``                                         in     356.7
-``out_valid``, ``out_last``, ``out_drop``       out    358.9 to 363.3
-``out_data[0..63]``                             out    365.5 to 504.4
-``ring_out``                                    out    506.6
-``scan_out[0..19]``                             out    508.6 to 550.7
+``scan_en``, ``scan_in[0..19]``                 in     283.3 to 323.5
+``clk``                                         in     325.5
+``out_valid``, ``out_last``, ``out_drop``       out    327.5 to 331.5
+``out_data[0..63]``                             out    333.5 to 460.1
+``ring_out``                                    out    462.1
+``scan_out[0..19]``                             out    464.1 to 502.3
 ==============================================  =====  ==================
 
 Power
@@ -239,22 +245,70 @@ Clocks
 ------
 
 ======================  =========================================================
-clock                   plan
+clock                   source and sinks
 ======================  =========================================================
-``clk``, 712.7 ps       enters at x = 356.7 um, the east end of the inputs. The
+``clk``, 712.7 ps       enters at x = 325.5 um, the east end of the inputs. The
                         top's tree feeds the strip and the eight tile clock pins,
                         which sit near the middle of each tile's south edge. Each
                         tile's tree starts there and fans out through its root
-                        gate and the 209 clock gates that the RTL instantiates.
-``ring_clk``, 20 ns     enters at x = 301.6 um and clocks only the ring logic
-                        (490 flip-flops).
+                        gate and the other clock gates that the RTL instantiates
+                        (154 in all).
+``ring_clk``, 20 ns     enters at x = 275.2 um and clocks only the ring logic
+                        (491 flip-flops).
 shift, 10 ns each       both clock ports, with ``scan_en`` at 1
 ======================  =========================================================
 
-The clock trees are built at the next stage. Until then every figure here is
-timed with ideal clocks, and the tile's timing views carry no tree latency. Their
-minimum pulse width on ``clk`` comes from the untreed clock net and is not yet a
-figure of the design.
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees from BUFx4, BUFx8 and BUFx12f cells under a
+BUFx16f root, with clock wires estimated as M5 and a skew limit of 30 ps
+(``flow/cts.tcl``). The SRAM's clock pins are each driven by a clock gate of
+their own, which the tree builder balances as a gated branch of the register
+tree, so the SRAM is clocked with its flip-flops and not on a tree of its own.
+
+At the top the tiles are sinks whose insertion delay is taken from their
+timing views, which are written from the routed tile with its tree propagated.
+The top's tree therefore reaches a tile's clock pin about one tile insertion
+before the top's own registers. Routed clock wires are slower than the
+builder's estimate, so the tree is evened out again on the global routes
+(``flow/grt.tcl``).
+
+After the tree the constraints are read again with ``::clock_tree_built`` set,
+so every port budget counts from the registers' mean clock arrival, and both
+corners (SS and FF) are repaired for setup and hold.
+
+=========================  ======  ==============  ==============
+sinks                      corner  mean (ps)       spread (ps)
+=========================  ======  ==============  ==============
+tile registers             SS      251.6           21.8
+tile registers             FF      146.6           18.0
+top registers, ``clk``     SS      430.8           23.7
+top registers, ``clk``     FF      260.2           15.8
+tile pins, at the top      SS      191.7           7.2
+tile pins, at the top      FF      119.3           6.3
+top registers, ring_clk    SS      188.5           8.2
+=========================  ======  ==============  ==============
+
+A pin's latency is taken midway between its early and late arrival, and the
+spread is that of all sinks of the clock. With the views' insertion delay the
+tiles' flip-flops are clocked 12.5 ps (SS) and 5.7 ps (FF) after the mean of
+the top's registers. ``flow/report_clock.tcl`` writes these figures for every
+stage into ``build/LEVEL/reports/STAGE_clock.txt``.
+
+Routing
+-------
+
+The tile routes signals on M2 to M6, and the top on M2 to M7, over the tiles
+on M7 alone. Detailed routing must end with no violation and no antenna fault,
+or the stage fails. A timing repair on the extracted wires follows it, and
+only rounds that gain are kept. Fill cells then close every row, once the placement
+blockages that kept room for repair are removed.
+
+The GDS of each level is streamed by KLayout from the final DEF with the kit's
+layer map, and every cell takes its layout from the kit's GDS files or, at the
+top, from the tile's own GDS. The SRAM has no layout in the kit and stays an
+empty cell. Pins keep the kit's pin datatype (251).
 
 Scan
 ----
@@ -268,10 +322,10 @@ placement is redone with the chains in.
 =======  ======================  =========  ==========================
 level    chains                  clock      flip-flops
 =======  ======================  =========  ==========================
-tile     ``scan_in[0..1]`` to    ``clk``    4,733 each
+tile     ``scan_in[0..1]`` to    ``clk``    3,739 and 3,740
          ``scan_out[0..1]``
-top      16, 17, 18              ``clk``    1,980 or 1,981 each
-top      19                      ring_clk   490
+top      16, 17, 18              ``clk``    1,495 or 1,496 each
+top      19                      ring_clk   491
 top      0 to 15                 ``clk``    through the tiles, two each
 =======  ======================  =========  ==========================
 
@@ -279,14 +333,18 @@ top      0 to 15                 ``clk``    through the tiles, two each
   them, traced back through buffers and clock gates.
 - A synchronizer's first stage is stitched right before the stage that it
   feeds, so it feeds that flip-flop alone and never ends a chain. The top has
-  four such synchronizers.
-- Registers that take held data across the ring crossing (161 at the top) feed
+  five such synchronizers.
+- Registers that take held data across the ring crossing (160 at the top) feed
   logic, not a second stage, and are stitched as any other.
 - A chain through a tall group goes north through its west half and returns
   south through its east half, so both ends lie near the pins. A chain through
   the flat strip runs west to east.
 - ``scan_en`` is left free in the flow, so that it gets a buffer tree and the
   shift paths get hold repair. The sign-off modes hold it by case analysis.
+  Its paths get four core cycles, towards the ring's flip-flops too, where the
+  crossing's one-period bound would otherwise apply.
+- The clock tree, hold buffers and repairs must leave every chain whole.
+  ``scripts/check_scan.py`` traces them again on the final DEF.
 
 Checks
 ------
@@ -295,4 +353,4 @@ Checks
 holds it to this plan: outline, macro places and orientation, keep-outs,
 utilization, pin edge and order, routing and supply layers, scan chains and
 the SLVT share (at most 35% of cells). ``make check-floorplan`` runs it on both
-levels.
+levels, and ``make check-chains`` traces the scan chains of both final DEFs.

@@ -9,6 +9,14 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path 4 -setup -from [get_ports scan_en]
 set_multicycle_path 3 -hold -from [get_ports scan_en]
 
+# At the top scan_en also reaches the ring's flip-flops, where the crossing's bound of one core
+# period would take precedence over the multicycle path and count the tree's latency against
+# it. The same four core cycles are given there as a bound of its own.
+set core_period [get_property [get_clocks clk] period]
+foreach clock [get_clocks -quiet ring_clk] {
+    set_max_delay [expr {4 * $core_period}] -from [get_ports scan_en] -to $clock
+}
+
 # WIRES
 source $platform/setRC.tcl
 

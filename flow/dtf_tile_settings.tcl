@@ -29,6 +29,7 @@ set strap_m6_pitch 5.4
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_time_limit 600 ;# s
 
 # SCAN
 set scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
@@ -37,6 +38,20 @@ set asynchronous_inputs {}
 # PLACEMENT
 set place_density 0.75
 set place_seed 1
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30 ;# ps
+
+# TIMING REPAIR
+set setup_margin 10 ;# ps
+set hold_margin 8 ;# ps
+set route_entry_slack -50 ;# ps, worst setup slack at SS that detailed routing may start from
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # REPORTS
 set report_units {min_tree tree.* distance elements*element.* merge merge.* tests tests.* control control.*}

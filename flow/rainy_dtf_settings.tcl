@@ -5,7 +5,7 @@ set hard_blocks {dtf_tile}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFL* DHL* DLL*}
 
 # FLOORPLAN
-set utilization 0.62
+set utilization 0.50
 set die_ratio 2.5
 set planned_strip_height 20.0
 set channel_x 8.64
@@ -41,6 +41,7 @@ set strap_m9_pitch 21.6
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_time_limit 1200 ;# s
 
 # SCAN
 set scan_chains {{scan_in[16] scan_out[16] clk} {scan_in[17] scan_out[17] clk} {scan_in[18] scan_out[18] clk} {scan_in[19] scan_out[19] ring_clk}}
@@ -49,6 +50,20 @@ set asynchronous_inputs {rst_n ring_rst_n}
 # PLACEMENT
 set place_density 0.70
 set place_seed 1
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30 ;# ps
+
+# TIMING REPAIR
+set setup_margin 10 ;# ps
+set hold_margin 8 ;# ps
+set route_entry_slack -50 ;# ps, worst setup slack at SS that detailed routing may start from
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # REPORTS
 set report_units {input u_input.* feeder g_feeder* collector u_collector.* ring u_ring.* config u_config.*}

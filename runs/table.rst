@@ -1,26 +1,37 @@
 Runs
 ====
 
-Figures at SS with ideal clocks, estimated wires and 5% derates. Hold is the
-worst hold slack at SS. Overflow counts the gcell edges that the global router
-left short of tracks. Area is what the placer reports for the placed cells (the
-top's with its tiles), or the synthesized area with the SRAM. No run has
-reached detailed routing, so there is no DRC count yet. Runs 2 to 4 used a
-throwaway top of the same floorplan while the top's RTL was being written.
+Setup figures are at SS with 5% derates. Up to placement they rest on ideal
+clocks and estimated wires, and hold is the worst hold slack at SS. From the
+clock tree on, clocks are propagated, hold is the worst at FF, and the figures
+of a routed stage come from the flow's own extraction. Overflow counts the gcell
+edges that the global router left short of tracks. DRC counts the detailed
+router's violations. Area is what the placer reports for the placed cells (the
+top's with its tiles), or the synthesized area with the SRAM. Runs 2 to 4 used
+a throwaway top of the same floorplan while the top's RTL was being written.
+Runs up to 14 are of the 16-slot tile, runs from 15 on of the 11-slot tile.
 
-===  =========  ==========  ========  ========  =========  ========  ===  ==========  ========================
-run  level      stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-===  =========  ==========  ========  ========  =========  ========  ===  ==========  ========================
-1    dtf_tile   synthesis   -2 (est)  --        --         --        --   7,396       01-tile-outline.rst
-2    rainy_dtf  floorplan   --        --        --         --        --   --          02-top-grid.rst
-3    rainy_dtf  placement   -93.1     -538.6    +11.0      --        --   --          03-scan-ports.rst
-4    rainy_dtf  stitching   --        --        --         --        --   --          04-synchronizers.rst
-5    dtf_tile   placement   +20.3     0         +7.2       --        --   8,295       05-first-placement.rst
-6    rainy_dtf  placement   +42.0     0         +10.9      --        --   105,273     05-first-placement.rst
-7    dtf_tile   placement   +28.0     0         +9.0       --        --   8,250       05-first-placement.rst
-8    rainy_dtf  placement   +47.2     0         +9.7       8         --   105,240     05-first-placement.rst
-9    both       early       --        --        --         --        --   --          06-early-constraints.rst
-10   dtf_tile   placement   +28.0     0         +9.0       0         --   8,250       05-first-placement.rst
-11   rainy_dtf  placement   +46.9     0         +11.0      5         --   105,343     05-first-placement.rst
-12   rainy_dtf  placement   +45.0     0         +11.0      9         --   105,337     05-first-placement.rst
-===  =========  ==========  ========  ========  =========  ========  ===  ==========  ========================
+===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
+run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)  record
+===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
+1    dtf_tile   synthesis     -2 (est)  --        --         --        --     7,396       01-tile-outline.rst
+2    rainy_dtf  floorplan     --        --        --         --        --     --          02-top-grid.rst
+3    rainy_dtf  placement     -93.1     -538.6    +11.0      --        --     --          03-scan-ports.rst
+4    rainy_dtf  stitching     --        --        --         --        --     --          04-synchronizers.rst
+5    dtf_tile   placement     +20.3     0         +7.2       --        --     8,295       05-first-placement.rst
+6    rainy_dtf  placement     +42.0     0         +10.9      --        --     105,273     05-first-placement.rst
+7    dtf_tile   placement     +28.0     0         +9.0       --        --     8,250       05-first-placement.rst
+8    rainy_dtf  placement     +47.2     0         +9.7       8         --     105,240     05-first-placement.rst
+9    both       early         --        --        --         --        --     --          06-early-constraints.rst
+10   dtf_tile   placement     +28.0     0         +9.0       0         --     8,250       05-first-placement.rst
+11   rainy_dtf  placement     +46.9     0         +11.0      5         --     105,343     05-first-placement.rst
+12   rainy_dtf  placement     +45.0     0         +11.0      9         --     105,337     05-first-placement.rst
+13   dtf_tile   clock tree    +5.4      0         +7.6       --        --     8,681       07-clock-trees.rst
+14   dtf_tile   final         +24.5     0         +7.3       0         0      8,764       08-tile-to-gds.rst
+15   dtf_tile   final         +15.3     0         +9.1       0         0      7,056       08-tile-to-gds.rst
+16   rainy_dtf  route         -363.2    -179,369  -4.5       0         1,270  85,838      09-top-to-gds.rst
+17   rainy_dtf  global route  -110.6    -8,893    -9.7       0         --     --          09-top-to-gds.rst
+18   rainy_dtf  final         -11.9     -67.5     -0.4       0         0      --          09-top-to-gds.rst
+19   rainy_dtf  final         +11.0     0         +11.0      0         0      85,870      09-top-to-gds.rst
+20   both       sign-off      +4.5      0         +9.0       --        0      --          10-signoff-layout.rst
+===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

@@ -190,22 +190,15 @@ def reached(net, design, cells, pin_nets):
     return found
 
 
-def check(args):
-    level = args.level
+def load(level, def_file):
+    """The level's settings, its cells' LEF, the DEF and each instance pin's net."""
     flow = settings.read(f"flow/{level}_settings.tcl")
-    outline = settings.read("flow/dtf_tile_outline.tcl")
-    if level != "dtf_tile":
-        outline.update(settings.read(f"flow/{level}_outline.tcl"))
-    limits = tomllib.loads(pathlib.Path(f"signoff/{level}.limits.toml").read_text())
-    order = [line.split() for line in pathlib.Path(f"flow/{level}.pins").read_text().splitlines()
-             if line.strip() and not line.startswith("#")]
     platform = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     lefs = [platform / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in flow["cell_vts"].split()]
     lefs.append(platform / "lef/fakeregfile_64x64.lef")
     lefs += [pathlib.Path(f"build/{block}/{block}.lef") for block in flow["hard_blocks"].split()]
     cells = read_lefs(lefs)
-    design = read_def(args.def_file)
-    result = Checks()
+    design = read_def(def_file)
 
     components = design["components"]
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in cells})
@@ -218,6 +211,62 @@ def check(args):
                 design["pins"].setdefault(pin, {})["net"] = net
             else:
                 pin_nets[(inst, pin)] = net
+    return flow, cells, design, pin_nets
+
+
+def scan_chains(result, level, flow, cells, design, pin_nets):
+    """Traces each chain from its input port through its flip-flops to its output port."""
+    components = design["components"]
+    standard = {name: c for name, c in components.items() if not cells[c["master"]]["block"]}
+    ports = {name: p for name, p in design["pins"].items() if p.get("use", "SIGNAL") not in ("POWER", "GROUND")}
+    tiles = {name: c for name, c in components.items() if c["master"] == flow.get("tile_master")}
+    flops = {name for name, c in standard.items() if c["master"].startswith("SDFH")}
+    plain = [name for name, c in standard.items() if re.match(r"DFF", c["master"])]
+    result.expect(not plain and flops, f"{len(flops)} scan flip-flops and no plain ones ({len(plain)} found)")
+    specs = [spec.split() for spec in re.findall(r"\{([^{}]*)\}", flow["scan_chains"])]
+    on_chain = set()
+    for scan_in, scan_out, clock in specs:
+        net = ports.get(scan_in, {}).get("net")
+        chain = []
+        ends = False
+        while net is not None:
+            pins = reached(net, design, cells, pin_nets)
+            loads = [(inst, pin) for inst, pin in pins if pin == "SI" and inst in flops]
+            if ("PIN", scan_out) in pins:
+                ends = not loads
+                break
+            if len(loads) != 1 or loads[0][0] in chain:
+                break
+            chain.append(loads[0][0])
+            net = net_of(loads[0][0], "QN", pin_nets)
+        clocks = {clock_port(net_of(inst, "CLK", pin_nets), design, cells, pin_nets) for inst in chain}
+        result.expect(ends and chain and clocks == {clock},
+                      f"chain {scan_in} to {scan_out}: {len(chain)} flip-flops on {sorted(map(str, clocks))}")
+        on_chain.update(chain)
+    result.expect(on_chain == flops, f"every scan flip-flop is on a chain ({len(flops - on_chain)} are not)")
+    if level != "dtf_tile":
+        wired = 0
+        for name in tiles:
+            index = int(re.search(r"(\d+)", name).group(1))
+            for bit in (0, 1):
+                chain = 2 * index + bit
+                into = reached(ports[f"scan_in[{chain}]"].get("net"), design, cells, pin_nets)
+                out = reached(pin_nets.get((name, f"scan_out[{bit}]")), design, cells, pin_nets)
+                wired += (name, f"scan_in[{bit}]") in into and ("PIN", f"scan_out[{chain}]") in out
+        result.expect(wired == 16, f"tile chains reach scan ports 0 to 15 ({wired} of 16)")
+
+
+def check(args):
+    level = args.level
+    flow, cells, design, pin_nets = load(level, args.def_file)
+    outline = settings.read("flow/dtf_tile_outline.tcl")
+    if level != "dtf_tile":
+        outline.update(settings.read(f"flow/{level}_outline.tcl"))
+    limits = tomllib.loads(pathlib.Path(f"signoff/{level}.limits.toml").read_text())
+    order = [line.split() for line in pathlib.Path(f"flow/{level}.pins").read_text().splitlines()
+             if line.strip() and not line.startswith("#")]
+    result = Checks()
+    components = design["components"]
 
     # OUTLINE
     die = design["die"]
@@ -322,41 +371,7 @@ def check(args):
                   f"no signal wire above {top_layer} ({sorted(wires)})")
     result.expect(all(level_of(layer) <= level_of(top_layer) for layer in layers), f"no port above {top_layer}")
 
-    # SCAN CHAINS
-    flops = {name for name, c in standard.items() if c["master"].startswith("SDFH")}
-    plain = [name for name, c in standard.items() if re.match(r"DFF", c["master"])]
-    result.expect(not plain and flops, f"{len(flops)} scan flip-flops and no plain ones ({len(plain)} found)")
-    specs = [spec.split() for spec in re.findall(r"\{([^{}]*)\}", flow["scan_chains"])]
-    on_chain = set()
-    for scan_in, scan_out, clock in specs:
-        net = ports.get(scan_in, {}).get("net")
-        chain = []
-        ends = False
-        while net is not None:
-            pins = reached(net, design, cells, pin_nets)
-            loads = [(inst, pin) for inst, pin in pins if pin == "SI" and inst in flops]
-            if ("PIN", scan_out) in pins:
-                ends = not loads
-                break
-            if len(loads) != 1 or loads[0][0] in chain:
-                break
-            chain.append(loads[0][0])
-            net = net_of(loads[0][0], "QN", pin_nets)
-        clocks = {clock_port(net_of(inst, "CLK", pin_nets), design, cells, pin_nets) for inst in chain}
-        result.expect(ends and chain and clocks == {clock},
-                      f"chain {scan_in} to {scan_out}: {len(chain)} flip-flops on {sorted(map(str, clocks))}")
-        on_chain.update(chain)
-    result.expect(on_chain == flops, f"every scan flip-flop is on a chain ({len(flops - on_chain)} are not)")
-    if level != "dtf_tile":
-        wired = 0
-        for name in tiles:
-            index = int(re.search(r"(\d+)", name).group(1))
-            for bit in (0, 1):
-                chain = 2 * index + bit
-                into = reached(ports[f"scan_in[{chain}]"].get("net"), design, cells, pin_nets)
-                out = reached(pin_nets.get((name, f"scan_out[{bit}]")), design, cells, pin_nets)
-                wired += (name, f"scan_in[{bit}]") in into and ("PIN", f"scan_out[{chain}]") in out
-        result.expect(wired == 16, f"tile chains reach scan ports 0 to 15 ({wired} of 16)")
+    scan_chains(result, level, flow, cells, design, pin_nets)
 
     # THRESHOLDS
     logic = [c for c in standard.values() if not c["master"].startswith("TAPCELL")]
