@@ -1,0 +1,95 @@
+# CHECKS OF OUR OWN
+# Each target prints a PASS or FAIL line with its figure, and fails when the check fails or
+# can't run. Work files go to build/checks.
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 4
+CHECK_LEVELS := $(TILE) $(TOP)
+
+.PHONY: checks check-scan check-four-state check-power check-gating-vt check-flat-timing check-ir \
+        $(addprefix check-scan-,$(CHECK_LEVELS))
+
+checks: check-scan check-four-state check-gating-vt check-flat-timing check-power check-ir
+
+# NETLISTS AND PARASITICS
+# The placed netlists with parasitics estimated from the placement, and ideal clocks, until both
+# levels are routed. CHECK_STAGE=final takes the routed netlists with their extracted SPEF.
+# CHECK_BUILD can point at a copy of the flow's results, taken while the flow runs on.
+CHECK_BUILD ?= build
+CHECK_STAGE ?= place
+check_netlist = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).v
+ifeq ($(CHECK_STAGE),place)
+check_spef = $(CHECK_DIR)/parasitics/$(notdir $(CHECK_BUILD))/$(1).spef
+CHECK_CLOCKS := --ideal-clocks
+else
+check_spef = $(CHECK_BUILD)/$(1)/$(CHECK_STAGE).spef
+CHECK_CLOCKS :=
+endif
+
+$(CHECK_DIR)/parasitics/$(notdir $(CHECK_BUILD))/%.spef: $(CHECK_BUILD)/%/place.odb
+	@mkdir -p $(@D)
+	@LEVEL=$* SPEF_DATABASE=$< SPEF_OUT=$@ $(CHECK_PNR) scripts/estimate_spef.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*.log; exit 1; }
+
+# CELL MODELS
+# The kit models its cells only with RVT names. Copies renamed to the LVT and SLVT cells of the
+# netlists are made at run time and never kept in the repository.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_SOURCES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODEL_DIR)/empty.v
+CHECK_MODELS := $(CHECK_DIR)/cells/cells_L.v $(CHECK_DIR)/cells/cells_SL.v tb/models/fakeregfile_64x64.sv
+
+$(CHECK_DIR)/cells/cells_%.v: $(CELL_MODEL_SOURCES)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# SCAN SHIFT
+# At the top the tiles are stubs of one register a chain, so that their chains' wiring is shifted too.
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+
+check-scan-$(TILE): $(CHECK_MODELS)
+	python3 scripts/scan_shift_check.py --level $(TILE) --netlist $(call check_netlist,$(TILE)) \
+	  --models $(CHECK_MODELS) --simulator "$(call check_simulate,scan_bench)" --work $(CHECK_DIR)/scan/$(TILE)
+
+check-scan-$(TOP): $(CHECK_MODELS)
+	python3 scripts/scan_shift_check.py --level $(TOP) --netlist $(call check_netlist,$(TOP)) \
+	  --block $(call check_netlist,$(TILE)) --models $(CHECK_MODELS) \
+	  --simulator "$(call check_simulate,scan_bench)" --work $(CHECK_DIR)/scan/$(TOP)
+
+# FOUR-STATE RESET
+CHECK_RTL := $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL))
+
+check-four-state: $(CHECK_MODELS) $(CHECK_BUILD)/$(TILE)/synth.v $(CHECK_BUILD)/$(TOP)/synth.v
+	python3 scripts/four_state_check.py --rtl $(CHECK_RTL) \
+	  --netlist $(CHECK_BUILD)/$(TILE)/synth.v $(CHECK_BUILD)/$(TOP)/synth.v --models $(CHECK_MODELS) \
+	  --simulator "$(call check_simulate,four_state_bench)" --work $(CHECK_DIR)/four_state
+
+# GATING AND THRESHOLDS
+check-gating-vt:
+	python3 scripts/gating_and_vt_check.py --tile $(call check_netlist,$(TILE)) --top $(call check_netlist,$(TOP))
+
+# FLAT TIMING
+# OpenSTA times the flat macro. With scan_en held at 0 by case analysis, the place-and-route
+# timer read one tile path 118 ps slower than OpenSTA did, and than it did itself without it.
+FLAT_TIMER := sta -threads $(CHECK_THREADS) -no_splash -exit
+
+check-flat-timing: $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
+	python3 scripts/flat_timing.py \
+	  --tile-netlist $(call check_netlist,$(TILE)) --top-netlist $(call check_netlist,$(TOP)) \
+	  --tile-spef $(call check_spef,$(TILE)) --top-spef $(call check_spef,$(TOP)) \
+	  --sdc constraints/$(TOP).func.sdc $(CHECK_CLOCKS) --timer "$(FLAT_TIMER)" --work $(CHECK_DIR)/flat_timing
+
+# POWER
+# Power is taken at the typical corner, as sign-off takes it, from the main testbench's runs.
+check-power: $(CHECK_MODELS) $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
+	python3 scripts/power_report.py \
+	  --tile-netlist $(call check_netlist,$(TILE)) --top-netlist $(call check_netlist,$(TOP)) \
+	  --tile-spef $(call check_spef,$(TILE)) --top-spef $(call check_spef,$(TOP)) \
+	  --sdc constraints/$(TOP).func.sdc --corner TT --rtl $(CHECK_RTL) tb/rainy_dtf_tb.sv \
+	  --models $(CHECK_MODELS) --bench tb/rainy_dtf_tb.sv --simulator "$(call check_simulate,rainy_dtf_tb)" \
+	  --activity "$(CHECK_ACTIVITY)" --timer "$(CHECK_PNR)" --work $(CHECK_DIR)/power
+
+# STATIC IR DROP
+# Sign-off judges each level's own drop at the typical corner (0.7 V). Their sum is held here.
+check-ir:
+	python3 scripts/ir_drop_check.py --tile build/signoff/$(TILE)/ir --top build/signoff/$(TOP)/ir --supply 0.7
+
+include tools/checks.mk
