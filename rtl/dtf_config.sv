@@ -114,18 +114,20 @@ module dtf_config (
   end
 
   // COLUMN STAGES
-  assign stage_enable = {cfg_valid[2:0], sending};
+  // The copy is placed with the ring's registers at the east end of the strip, so each word
+  // enters at column 3 and moves west one column a cycle.
+  assign stage_enable = {sending, cfg_valid[3:1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       cfg_valid <= '0;
     else
-      cfg_valid <= {cfg_valid[2:0], sending};
+      cfg_valid <= stage_enable;
   end
 
-  assign last_in = {cfg_last[2:0], word == 3'd7};
-  assign addr_in = {cfg_addr[2:0], word};
-  assign data_in = {cfg_data[2:0], copy[20 * word +: 20]};
+  assign last_in = {word == 3'd7, cfg_last[3:1]};
+  assign addr_in = {word, cfg_addr[3:1]};
+  assign data_in = {copy[20 * word +: 20], cfg_data[3:1]};
 
   for (genvar c = 0; c < 4; c++) begin : g_stage
     logic        last_q;

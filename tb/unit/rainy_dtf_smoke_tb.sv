@@ -237,18 +237,28 @@ module rainy_dtf_smoke_tb;
   // TILE PORTS
   // What each tile is written, handed over and configured with, and the words it gives back.
   // A tile holds its port registers in reset for the first four edges at which it samples its
-  // rst_n high, so nothing may reach it then.
+  // rst_n high, so nothing may reach it then. The first configuration word after each release
+  // is noted with the edge that takes it.
   int tile_awake [8];
+  bit tile_unconfigured [8];
+  int first_word_edge;
 
   for (genvar k = 0; k < 8; k++) begin : g_tile_watch
     always @(negedge clk) begin
-      if (dut.tile_rst_n[k] !== 1'b1)
+      if (dut.tile_rst_n[k] !== 1'b1) begin
         tile_awake[k] = 0;
-      else if (tile_awake[k] < 5)
+        tile_unconfigured[k] = 1;
+      end else if (tile_awake[k] < 1000) begin
         tile_awake[k]++;
+      end
       if (tile_awake[k] inside {[1:4]} && (dut.wr_en[k] === 1'b1 || dut.jet_valid[k] === 1'b1
           || dut.res_ack[k] === 1'b1 || dut.cfg_valid[k / 2] === 1'b1))
         fail($sformatf("tile %0d: input while its port registers are still in reset", k));
+      if (tile_awake[k] > 0 && tile_unconfigured[k] && dut.cfg_valid[k / 2] === 1'b1) begin
+        tile_unconfigured[k] = 0;
+        if (tile_awake[k] < first_word_edge)
+          first_word_edge = tile_awake[k];
+      end
       if (dut.tile_rst_n[k] === 1'b1 && !in_reset) begin
         if (dut.wr_en[k] === 1'b1)
           tile_memory[k][dut.wr_addr[k]] = dut.wr_data[k];
@@ -284,6 +294,40 @@ module rainy_dtf_smoke_tb;
                          got[559:0] !== want[559:0] ? ", words differ" : ""));
       end
     end
+  end
+
+  // CONFIGURATION READY
+  // Events are taken only after every tile has completed the copy that follows its reset.
+  logic [7:0] tile_complete;
+  logic [7:0] complete_seen;
+  bit         ready_before;
+  longint     all_complete_cycle;
+  longint     ready_lag_min;
+  longint     ready_lag_max;
+
+  assign tile_complete = {dut.u_tile_7.config_registers.complete, dut.u_tile_6.config_registers.complete,
+                          dut.u_tile_5.config_registers.complete, dut.u_tile_4.config_registers.complete,
+                          dut.u_tile_3.config_registers.complete, dut.u_tile_2.config_registers.complete,
+                          dut.u_tile_1.config_registers.complete, dut.u_tile_0.config_registers.complete};
+
+  always @(negedge clk) begin
+    for (int k = 0; k < 8; k++)
+      if (dut.tile_rst_n[k] !== 1'b1)
+        complete_seen[k] = 1'b0;
+      else if (tile_complete[k] === 1'b1 && !complete_seen[k]) begin
+        complete_seen[k] = 1'b1;
+        if (complete_seen === 8'hFF)
+          all_complete_cycle = cycle;
+      end
+    if (dut.config_ready === 1'b1 && complete_seen !== 8'hFF)
+      fail($sformatf("config_ready with tiles %b yet to complete a copy", ~complete_seen));
+    if (dut.config_ready === 1'b1 && !ready_before) begin
+      if (cycle - all_complete_cycle < ready_lag_min)
+        ready_lag_min = cycle - all_complete_cycle;
+      if (cycle - all_complete_cycle > ready_lag_max)
+        ready_lag_max = cycle - all_complete_cycle;
+    end
+    ready_before = dut.config_ready === 1'b1;
   end
 
   // OUTPUT MONITOR
@@ -518,6 +562,7 @@ module rainy_dtf_smoke_tb;
   realtime commit_time;
   realtime delivered_time;
   realtime copy_delay_max;
+  realtime column_time [4];
 
   task automatic ring_commit();
     ring_update <= 1'b1;
@@ -527,18 +572,29 @@ module rainy_dtf_smoke_tb;
     ring_update <= 1'b0;
   endtask
 
-  // The copy has reached every tile once column 3 has passed a last word to tile 7's input register.
-  always @(posedge clk)
-    if (dut.cfg_valid[3] === 1'b1 && dut.cfg_last[3] === 1'b1)
-      delivered_time = $realtime;
+  // The copy has reached every tile once each column has passed a last word to its tiles'
+  // input registers. The edge that takes it is the time noted.
+  for (genvar c = 0; c < 4; c++) begin : g_copy_watch
+    always @(posedge clk)
+      if (dut.cfg_valid[c] === 1'b1 && dut.cfg_last[c] === 1'b1)
+        column_time[c] = $realtime;
+  end
 
   task automatic wait_copy(input logic [159:0] value);
     realtime delay;
-    delivered_time = 0;
+    foreach (column_time[c])
+      column_time[c] = 0;
     #(8 * RING_PERIOD_NS + 24 * PERIOD_NS);
-    if (delivered_time <= commit_time)
-      fail("copy not delivered within 8 ring cycles and 24 core cycles");
+    delivered_time = column_time[0];
+    foreach (column_time[c]) begin
+      if (column_time[c] <= commit_time)
+        fail($sformatf("column %0d: copy not delivered", c));
+      if (column_time[c] > delivered_time)
+        delivered_time = column_time[c];
+    end
     delay = delivered_time - commit_time;
+    if (delay > 8 * RING_PERIOD_NS + 24 * PERIOD_NS)
+      fail($sformatf("copy delivered after %0.1f ns, later than 8 ring cycles and 24 core cycles", delay));
     if (delay > copy_delay_max)
       copy_delay_max = delay;
     config_now = value;
@@ -688,6 +744,10 @@ module rainy_dtf_smoke_tb;
   int           min_gap_normal;
   int           min_gap_framing;
   longint       first_accept_after_reset;
+  realtime      alone_min;
+  realtime      alone_max;
+  realtime      behind_min;
+  realtime      behind_max;
   bit           first_refused;
   string        outcome;
 
@@ -758,6 +818,9 @@ module rainy_dtf_smoke_tb;
     refused_count = 0;
     finished_count = 0;
     copy_delay_max = 0;
+    first_word_edge = 1000;
+    ready_lag_min = 1000;
+    ready_lag_max = -1;
     ring_model = DEFAULTS;
     ring_committed = DEFAULTS;
     config_now = DEFAULTS;
@@ -781,6 +844,41 @@ module rainy_dtf_smoke_tb;
     ring_commit();
     wait_copy(config_a);
     $display("configuration copied after %0.1f ns", delivered_time - commit_time);
+
+    // copy delay over the phases of the two clocks, alone and with the commit two to five ring
+    // cycles behind another
+    alone_min = 1.0e9;
+    alone_max = 0;
+    behind_min = 1.0e9;
+    behind_max = 0;
+    for (int i = 0; i < 16; i++) begin
+      repeat (1 + $urandom_range(5)) @(posedge ring_clk);
+      #1;
+      ring_shift_bits(160'($urandom), 0, 1, 0);
+      ring_commit();
+      wait_copy(ring_committed);
+      if (delivered_time - commit_time < alone_min)
+        alone_min = delivered_time - commit_time;
+      if (delivered_time - commit_time > alone_max)
+        alone_max = delivered_time - commit_time;
+    end
+    for (int i = 0; i < 16; i++) begin
+      repeat (1 + $urandom_range(5)) @(posedge ring_clk);
+      #1;
+      ring_shift_bits(160'($urandom), 0, 1, 0);
+      ring_commit();
+      repeat (i % 4) @(posedge ring_clk);
+      #1;
+      ring_shift_bits(160'($urandom), 0, 1, 0);
+      ring_commit();
+      wait_copy(ring_committed);
+      if (delivered_time - commit_time < behind_min)
+        behind_min = delivered_time - commit_time;
+      if (delivered_time - commit_time > behind_max)
+        behind_max = delivered_time - commit_time;
+    end
+    $display("copy delay, commit to the last column's word at its tiles: %0.1f to %0.1f ns alone, %0.1f to %0.1f ns behind a running copy",
+             alone_min, alone_max, behind_min, behind_max);
 
     // ordinary events, each with the full gap
     for (int e = 0; e < 6; e++) begin
@@ -988,6 +1086,10 @@ module rainy_dtf_smoke_tb;
     $display("eight results ready together: words at the pins in cycles %0d to %0d after the first res_valid",
              out_cycle[0] - res_valid_cycle[0], out_cycle[7] - res_valid_cycle[0]);
 
+    $display("first configuration word after a tile's reset: at the earliest, edge %0d after its rst_n rose",
+             first_word_edge);
+    $display("config_ready %0d to %0d cycles after the last tile completed its copy", ready_lag_min,
+             ready_lag_max);
     $display("out_drop %0d to %0d cycles after in_first", drop_delay_min, drop_delay_max);
     $display("copy delay at most %0.1f ns (%0.1f ring cycles)", copy_delay_max, copy_delay_max / RING_PERIOD_NS);
     $display("%0d events accepted, %0d refused, %0d jets and %0d results checked", accepted_count,
