@@ -23,7 +23,7 @@ setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' flow/$(1
 
 .DELETE_ON_ERROR:
 
-.PHONY: all tile top synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile \
+.PHONY: all views signoff tile top synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile \
         gds-tile views-tile congestion-tile synth-top floorplan-top scan-top place-top cts-top grt-top \
         route-top final-top gds-top views-top congestion-top outline-tile outline-top pins check-floorplan \
         check-chains early-tile early-top pictures routed-pictures test clean-flow FORCE
@@ -187,6 +187,16 @@ runs/%_routed.png: build/%/final.def
 
 test:
 	bash scripts/run_tests.sh
+
+# HAND-OFF AND SIGN-OFF
+# A whole sign-off run empties its own folder, so the two levels run one after the other,
+# the tile first because the top's run needs the tile's verdict.
+views: views-tile views-top
+
+signoff: all
+	signoff run signoff/$(TILE).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) checks CHECK_STAGE=final
 
 clean-flow:
 	rm -rf build/$(TILE) build/$(TOP)
