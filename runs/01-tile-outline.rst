@@ -10,7 +10,7 @@ tile's outline, which later syntheses do not move.
   cells 47739
   registers 9546
   area 7396.327
-  [FLOW-040] ... the clock of 713 ps is missed by 2 ps, by an estimate of the layout
+  synthesis estimate: the clock of 713 ps is missed by 2 ps
 
 The synthesis estimate places its latest path on ``control.res_valid`` to the
 ``res_valid`` port. It counts port delays from the clock source and so takes the
