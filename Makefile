@@ -204,3 +204,4 @@ clean-flow:
 include tools/flow.mk
 include tools/sim.mk
 include mk/checks.mk
+include tools/equivalence.mk
