@@ -39,6 +39,7 @@ step flow-rainy_dtf make top
 step floorplan-targets make check-floorplan
 step early-dtf_tile make early-tile
 step early-rainy_dtf make early-top
+step equivalence make equivalence
 
 echo
 if [ $failed -gt 0 ]; then
