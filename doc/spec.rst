@@ -301,3 +301,61 @@ jet latency                            520 cycles, first beat at the pins to
 merge interval                         32 cycles
 event interval                         630 cycles, sustained
 =====================================  =====================================
+
+Floorplan
+---------
+
+The floorplan note (Rainy-DTF floorplan) derives the sizes from the first
+synthesis at SLOTS = 11. In short:
+
+==========================  ================================================
+item                        value
+==========================  ================================================
+tile outline                119.232 x 84.240 um, SRAM in its south-east
+                            corner, pins on the south edge
+die                         506.304 x 196.128 um (99,300 um2), 2.58 : 1,
+                            long edge south
+tiles                       two rows of four, unmirrored, channels of
+                            8.64 um between columns and 9.72 um between rows
+top's own logic             a strip of 16.2 um along the south edge
+layers                      tiles M1 to M6, top signals to M7, supply mesh on
+                            M8 and M9
+==========================  ================================================
+
+The tiles start at 68% utilization. The top's strip was sized at 50% of its
+own region rather than 62%, because the strip carries the whole stream east
+and did not route at 62% (13.5 um tall). The IR-drop limit of 2.5% is shared
+as 1.0% in the tile and 1.5% at the top.
+
+Timing exceptions
+-----------------
+
+Every exception of the constraints is listed here with the reason it is
+safe.
+
+- The ring crossings (``clk`` to ``ring_clk`` and back) are bounded by a
+  maximum delay of one core period without clock latency, and their hold
+  checks are removed. Every such path ends in a two-flop synchronizer or in a
+  register that is loaded only after a synchronized request, so only its delay
+  matters.
+- ``rst_n`` and ``ring_rst_n`` are bounded by a maximum delay (one core period
+  and 10 ns) into their synchronizers' first stages, with no hold check, for
+  the same reason.
+- In functional mode the scan ports get four core cycles for setup from
+  ``scan_in`` and to ``scan_out``, with the hold check at the launch edge. With
+  ``scan_en`` held at 0 every scan flip-flop selects its functional input, so
+  a value on ``scan_in`` can never reach a register's output, and ``scan_out``
+  carries no information (interface, Ports). The paths are therefore false in
+  functional mode. They are kept as multicycle paths rather than removed so
+  that they stay bounded, and the shift-mode constraints time them in full at
+  100 MHz. Sign-off's equivalence of the routed netlist with the RTL, in which
+  ``scan_in`` drives nothing, holds only ``scan_en`` at 0 and leaves the other
+  inputs free, which proves that no register depends on ``scan_in`` in
+  functional mode.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b715ae5. A later change to rtl/ needs a reason
+from a report, a review or a failing test, and the run record that follows it
+names that reason.
