@@ -48,7 +48,10 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=core_reset",
+      "+test=config_update"
     ]
   },
   "spec": "doc/spec.rst",

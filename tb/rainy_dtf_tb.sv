@@ -4,6 +4,7 @@ module rainy_dtf_tb;
 
   // LIMITS
   localparam int JETS = 8;
+  localparam int SLOTS = 11;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_EVENTS = 128;
   localparam int MAX_WORDS = JETS * MAX_EVENTS;
@@ -18,6 +19,13 @@ module rainy_dtf_tb;
   localparam logic [63:0] MERGE_MASK = ~(64'h3F << 54);
   localparam logic [63:0] FRAMING_EMPTY = 64'h2000_0000_0000_0000;   // empty jet with framing_error
   localparam logic [63:0] EMPTY = 64'h0;
+  localparam logic [63:0] CANDIDATE = 64'h8000_0000_0000_0000;
+
+  // The feeder sees a beat one cycle after the pins at the earliest and writes one word a cycle,
+  // so a jet whose hardest constituent comes last needs SLOTS more cycles to be written. An
+  // in_first SLOTS - 4 cycles after that beat is decided before the last write, since out_drop
+  // follows within four cycles. One cycle is kept as margin.
+  localparam int REWRITE_GAP = SLOTS - 5;
   localparam logic [159:0] RING_DEFAULTS = {20'h00000, 20'h0000A, 20'h1FFFF, 20'h00000,
                                             20'hFFFFF, 20'h00000, 20'hFFFFF, 20'h00000};
 
@@ -116,6 +124,7 @@ module rainy_dtf_tb;
   int         send_rotation [MAX_SENDS];   // jet j of the case event goes to tile j + rotation
   int         send_cut [MAX_SENDS];        // tiles from here on get no beats before the next in_first
   int         send_shift [MAX_SENDS];      // empty jets sent ahead of the case event's jets
+  bit         send_framed [MAX_SENDS];     // the jet after the empty ones is closed by a framing error
   int         send_state [MAX_SENDS];
   longint     send_cycle [MAX_SENDS];
   longint     jet_cycle [MAX_SENDS][JETS];
@@ -336,6 +345,64 @@ module rainy_dtf_tb;
     return 1;
   endfunction
 
+  // SUBJET PT EDGE
+  // Raising SUBJET_PT_MIN can only clear flags: a jet keeps subjets_pass and candidate when both
+  // its subjets reach the new minimum, so the expected words follow from the case's own. An even
+  // minimum leaves bit 0 of pt out of the comparison, so the new one is the least odd value that
+  // puts a subjet A and a subjet B of passing jets on its edge.
+  function automatic void raise_subjet_pt_min();
+    int old_min;
+    int new_min;
+    int fallback_min;
+    int best_hits;
+    int hits;
+    bit edge_a;
+    bit edge_b;
+    logic [63:0] word;
+
+    old_min = int'(config_ring[0][140 +: 14]);
+    new_min = -1;
+    fallback_min = -1;
+    best_hits = 0;
+    for (int candidate_min = old_min | 1; candidate_min < 2 ** 14; candidate_min += 2) begin
+      hits = 0;
+      edge_a = 0;
+      edge_b = 0;
+      for (int i = 0; i < word_count; i++) begin
+        word = result_file_a[i][63:0];
+        if (word[62] && (int'(word[13:0]) | 1) == candidate_min) begin
+          edge_a = 1;
+          hits++;
+        end
+        if (word[62] && (int'(word[27:14]) | 1) == candidate_min) begin
+          edge_b = 1;
+          hits++;
+        end
+      end
+      if (edge_a && edge_b) begin
+        new_min = candidate_min;
+        break;
+      end
+      if (hits > best_hits) begin
+        best_hits = hits;
+        fallback_min = candidate_min;
+      end
+    end
+    if (new_min < 0)
+      new_min = fallback_min;
+    if (new_min < 0)
+      return;
+
+    config_ring[0][140 +: 20] = 20'(new_min);
+    config_ring[1] = config_ring[0];
+    for (int i = 0; i < word_count; i++) begin
+      word = result_file_a[i][63:0];
+      if (int'(word[13:0]) < new_min || int'(word[27:14]) < new_min)
+        result_file_a[i][63:62] = 2'b00;
+    end
+    $display("%s: SUBJET_PT_MIN raised from %0d to %0d", test_name, old_min, new_min);
+  endfunction
+
   // CONFIGURATION TRACKING
 
   function automatic int classify(input logic [159:0] value);
@@ -497,6 +564,10 @@ module rainy_dtf_tb;
       expected_b = EMPTY;
       size = 0;
     end
+    if (send_framed[s] && jet == send_shift[s]) begin
+      expected_a = (expected_a | FRAMING_EMPTY) & ~CANDIDATE;
+      expected_b = (expected_b | FRAMING_EMPTY) & ~CANDIDATE;
+    end
     masked = word & MERGE_MASK;
     matched = 3'b000;
     if (send_allowed[s][CONFIG_A] && masked === expected_a)
@@ -653,6 +724,7 @@ module rainy_dtf_tb;
     send_rotation[s] = rotation;
     send_cut[s] = JETS;
     send_shift[s] = 0;
+    send_framed[s] = 0;
     send_state[s] = PENDING;
     send_cycle[s] = cycle;
     for (int j = 0; j < JETS; j++)
@@ -968,7 +1040,101 @@ module rainy_dtf_tb;
         send_shifted(s, e, shift);
         send_event(close_event, 0, 0, 0, s);
       end
+
+    run_rewrite_close();
     drain();
+  endtask
+
+  // A jet of more than SLOTS constituents with distinct kept pt values ranks the same in any
+  // arrival order, so the beat with its hardest constituent can be sent last.
+  function automatic bit find_rewrite_jet(output int event_index, output int jet, output int first,
+                                          output int stop, output int hardest);
+    int pts [$];
+    int pt;
+    int best;
+    bit distinct;
+    logic [131:0] beat;
+    for (int e = 0; e < event_count; e++)
+      for (int j = 0; j < JETS; j++) begin
+        if (jet_start[e][j] < 0 || jet_size[e][j] <= SLOTS)
+          continue;
+        first = jet_start[e][j];
+        stop = jet_stop[e][j] >= 0 ? jet_stop[e][j] : event_start[e + 1];
+        pts.delete();
+        best = -1;
+        for (int b = first; b < stop; b++) begin
+          beat = beat_file[b][131:0];
+          for (int lane = 0; lane < 2; lane++)
+            if (beat[128 + lane]) begin
+              pt = int'(beat[64 * lane +: 14]);
+              pts.push_back(pt);
+              if (pt > best) begin
+                best = pt;
+                hardest = b;
+              end
+            end
+        end
+
+        // kept values distinct, and the softest kept above the hardest dropped
+        pts.rsort();
+        distinct = pts[SLOTS - 1] != pts[SLOTS];
+        for (int i = 1; i < SLOTS; i++)
+          if (pts[i] == pts[i - 1])
+            distinct = 0;
+        if (distinct) begin
+          event_index = e;
+          jet = j;
+          return 1;
+        end
+      end
+    return 0;
+  endfunction
+
+  task automatic drive_open_beat(input int index, inout bit opened);
+    logic [131:0] beat;
+    beat = beat_file[index][131:0];
+    beat[131] = !opened;
+    beat[130] = 1'b0;
+    opened = 1;
+    drive_beat(beat);
+  endtask
+
+  // FEEDER STILL WRITING
+  // The jet is left open on each tile in turn, behind empty jets, with its hardest constituent in
+  // the last beat. The next in_first closes it with a framing error before its feeder can have
+  // written it again, so that event must be refused.
+  task automatic run_rewrite_close();
+    int event_index;
+    int jet;
+    int first;
+    int stop;
+    int hardest;
+    int s;
+    bit opened;
+
+    if (!find_rewrite_jet(event_index, jet, first, stop, hardest)) begin
+      fail($sformatf("case %s has no jet of more than %0d constituents with distinct kept pt", case_name,
+                     SLOTS));
+      return;
+    end
+    for (int tile = 0; tile < JETS; tile++) begin
+      wait_rule(1);
+      space_first_beats();
+      s = new_send(event_index, (JETS - jet) % JETS, 0, 0, 0);
+      send_shift[s] = tile;
+      send_cut[s] = tile + 1;
+      send_framed[s] = 1;
+      for (int t = 0; t < tile; t++)
+        drive_beat({t == 0, 1'b1, 2'b00, 128'h0});
+      opened = tile > 0;
+      for (int b = first; b < stop; b++)
+        if (b != hardest)
+          drive_open_beat(b, opened);
+      drive_open_beat(hardest, opened);
+      while (cycle - last_beat_cycle < REWRITE_GAP)
+        drive_idle();
+      send_empty_event(1, s);
+    end
   endtask
 
   function automatic bit whole_event(input int e);
@@ -1249,6 +1415,9 @@ module rainy_dtf_tb;
       fail("case config has no second configuration");
       finish_run();
     end
+
+    if (test_name == "workload" && !have_b)
+      raise_subjet_pt_min();
 
     reset_both();
     configure(config_ring[0], !(test_name inside {"workload", "partial", "idle"}));
