@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import pathlib
 import re
 import sys
@@ -18,6 +19,45 @@ def same_drawing(layout, first, second):
     return True
 
 
+def layer_indexes(layout):
+    return {(layout.get_info(index).layer, layout.get_info(index).datatype): index
+            for index in layout.layer_indexes()}
+
+
+def block_differences(library, source, layout, target, threads):
+    found = []
+    if source.bbox() != target.bbox():
+        found.append(f"extent {target.bbox()} against {source.bbox()}")
+
+    # Polygons are compared flat by an XOR in tiles. Labels are compared as text and position.
+    expected = layer_indexes(library)
+    merged = layer_indexes(layout)
+    processor = db.TilingProcessor()
+    processor.threads = threads
+    processor.tile_size(25, 25)
+    processor.dbu = layout.dbu
+    results = {}
+    for number, key in enumerate(sorted(set(expected) | set(merged))):
+        for name, cell, indexes in (("a", source, expected), ("b", target, merged)):
+            shapes = cell.begin_shapes_rec(indexes[key]) if key in indexes else db.Region()
+            processor.input(f"{name}{number}", shapes)
+        results[key] = db.Region()
+        processor.output(f"x{number}", results[key])
+        processor.queue(f"_output(x{number}, a{number} ^ b{number})")
+    processor.execute(f"XOR of {source.name}")
+
+    for key in sorted(results):
+        labels = []
+        for cell, indexes in ((source, expected), (target, merged)):
+            texts = db.Texts(cell.begin_shapes_rec(indexes[key])) if key in indexes else db.Texts()
+            labels.append(collections.Counter((text.string, text.x, text.y) for text in texts.each()))
+        xor = results[key]
+        if not xor.is_empty() or labels[0] != labels[1]:
+            found.append(f"layer {key[0]}/{key[1]}: {xor.count()} XOR shapes in {xor.bbox()}, "
+                         f"labels {sum(labels[1].values())} against {sum(labels[0].values())}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -25,6 +65,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and blocks")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and blocks")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regular expression")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,8 +98,10 @@ def main():
     top = tops[0]
 
     # SHARED CELLS
-    # A block's GDS brings its own copies of the kit's cells, which come in as NAME$1. Each copy
-    # that is drawn exactly as the kit's cell is replaced by it.
+    # A block's GDS brings its own copies of the kit's cells and of the vias that its DEF shares
+    # with the top's, which come in as NAME$1. Each copy that is drawn exactly as the cell of that
+    # name is replaced by it.
+    originals = {}
     for cell in list(layout.each_cell()):
         match = re.fullmatch(r"(.+)\$\d+", cell.name)
         if not match:
@@ -66,12 +109,23 @@ def main():
         original = layout.cell(match.group(1))
         if original is None:
             cell.name = match.group(1)
-            continue
-        if not same_drawing(layout, original, cell):
-            continue
-        for parent in list(cell.each_parent_inst()):
-            parent.inst().cell_index = original.cell_index()
-        layout.delete_cell(cell.cell_index())
+        elif same_drawing(layout, original, cell):
+            originals[cell.cell_index()] = original.cell_index()
+        else:
+            print(f"gds.py: {cell.name} is drawn unlike {original.name} and keeps its own name")
+
+    # Instances are moved through each parent's own Instance objects. ParentInstArray.inst() is a
+    # detached inverse copy, and delete_cells() removes every instance still placed on a copy.
+    parents = {parent for index in originals for parent in layout.cell(index).each_parent_cell()}
+    for index in parents:
+        for instance in list(layout.cell(index).each_inst()):
+            if instance.cell_index in originals:
+                instance.cell_index = originals[instance.cell_index]
+    placed = [layout.cell(index).name for index in originals if not layout.cell(index).is_top()]
+    if placed:
+        sys.exit(f"gds.py: {len(placed)} copies are still placed: {' '.join(placed[:10])}")
+    if originals:
+        layout.delete_cells(list(originals))
 
     # MISSING LAYOUTS
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
@@ -83,7 +137,27 @@ def main():
     for name in missing:
         print(f"gds.py: {name} has no layout and stays empty")
 
-    layout.write(args.out)
+    # BLOCK CHECK
+    # A block is a top cell of a GDS file with cells below it. Its copy in the merged layout must
+    # match that file on every layer, or the top's LVS finds a cell unlike its library.
+    called = set(top.called_cells())
+    for path, library in zip(args.gds, libraries):
+        for source in library.top_cells():
+            target = layout.cell(source.name)
+            if source.is_leaf() or target is None or target.cell_index() not in called:
+                continue
+            found = block_differences(library, source, layout, target, args.threads)
+            for line in found:
+                print(f"gds.py: {source.name}: {line}")
+            if found:
+                sys.exit(f"gds.py: {source.name} differs from {path} on {len(found)} layers")
+            print(f"gds.py: {source.name} matches {path}")
+
+    # Without time stamps the same database always streams to the same bytes, so a
+    # rerun of this stage leaves the later stages' keys alone.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds.py: wrote {args.out}, top cell {top.name}, {len(used)} cells below it")
 
 
