@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=config_update",
       "+test=ring_reset",
-      "+test=close_events"
+      "+test=close_events",
+      "+test=reset_commit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -558,6 +558,116 @@ def any_random_jet(rng):
     return words
 
 
+# TIE-BREAK JETS
+# Searches that order (de, dm, index) with another key show which comparisons decide a jet.
+
+def lower_slot(de, dm, index):
+    return (de, dm, index)
+
+
+def higher_slot(de, dm, index):
+    return (de, dm, -index)
+
+
+def mantissa_blind(de, dm, index):
+    return (de, dm >> 1, index)
+
+
+def keyed_result(words, config, neighbour_key=lower_slot, select_key=lower_slot):
+    stored, truncated = model.rank([model.unpack_constituent(word) for word in words])
+    slots = model.load(stored)
+    while sum(slot is not None for slot in slots) > 2:
+        live = [index for index, slot in enumerate(slots) if slot is not None]
+        nearest = {}
+        for a in live:
+            choices = []
+            for b in live:
+                if b != a:
+                    de, dm = model.slot_distance(slots[a], slots[b])
+                    choices.append((neighbour_key(de, dm, b), de, dm, b))
+            nearest[a] = min(choices)
+        i = min(live, key=lambda a: select_key(nearest[a][1], nearest[a][2], a))
+        j = nearest[i][3]
+        merged = model.merge_slots(slots[i], slots[j])
+        slots[min(i, j)] = merged
+        slots[max(i, j)] = None
+    return model.judge(slots, config, truncated).word
+
+
+TIE_RULES = {
+    "neighbour tie": {"neighbour_key": higher_slot},
+    "selection tie": {"select_key": higher_slot},
+    "selection last bit": {"select_key": mantissa_blind},
+}
+
+
+def decided_by(words, config):
+    """The tie rules whose change alters the jet's result word."""
+    word = keyed_result(words, config)
+    return {name for name, keys in TIE_RULES.items() if keyed_result(words, config, **keys) != word}
+
+
+def symmetric_jet(rng):
+    """Equal-pt constituents on a square, a line or a cross, with the rest of the jet around them."""
+    shape = rng.choice(("square", "line", "cross"))
+    step = rng.randint(2, 40)
+    pt = rng.choice([rng.randint(1, 40), rng.randint(40, 3000)])
+    eta = rng.randint(-300, 300)
+    phi = rng.randint(-512, 511)
+    if shape == "square":
+        offsets = [(0, 0), (step, 0), (0, step), (step, step)]
+    elif shape == "line":
+        offsets = [(index * step, 0) for index in range(rng.randint(3, 6))]
+        if rng.random() < 0.5:
+            offsets = [(column, row) for row, column in offsets]
+    else:
+        offsets = [(0, 0), (step, 0), (-step, 0), (0, step), (0, -step)]
+    words = [random_word(rng, pt=pt, eta=clamp(eta + de, -512, 511), phi=model.wrap(phi + dp)) for de, dp in offsets]
+    if shape == "cross":
+        words[0] = random_word(rng, pt=rng.randint(pt, 2 * pt + 1), eta=clamp(eta, -512, 511), phi=model.wrap(phi))
+    for _ in range(rng.randint(0, 3)):
+        words.append(random_word(rng, pt=rng.randint(1, 3000), eta=clamp(eta + rng.randint(-3, 3) * step, -512, 511), phi=model.wrap(phi + rng.randint(-3, 3) * step)))
+    rng.shuffle(words)
+    return words
+
+
+def near_tie_jet(rng):
+    """Constituents on a line whose gaps (g, 0) and (g, 1) give distances one mantissa LSB apart.
+
+    Soft ones of pt 1 keep dR2 exact, hard ones far apart lose the difference to the truncation.
+    """
+    far = rng.random() < 0.4
+    gap = rng.randint(181, 250) if far else rng.choice([2, 4, 6, 8, 10, 12])
+    count = rng.randint(3, 4) if far else rng.randint(3, 7)
+    pt = rng.randint(200, 4000) if far else 1
+    eta = -400 if far else rng.randint(-300, 300)
+    phi = rng.randint(-512, 511)
+    words = []
+    for _ in range(count):
+        words.append(random_word(rng, pt=pt, eta=clamp(eta, -512, 511), phi=model.wrap(phi)))
+        eta += gap
+        phi += rng.randint(0, 1)
+    if rng.random() < 0.5:
+        words.reverse()
+    return words
+
+
+def tie_jets(rng, maker, wanted, count, config=RANDOM_CONFIG):
+    """count jets from maker, each decided by a rule in wanted, and every rule in wanted met."""
+    jets = []
+    missing = set(wanted)
+    for _ in range(200 * count):
+        if len(jets) == count:
+            break
+        words = maker(rng)
+        rules = decided_by(words, config) & set(wanted)
+        if rules & missing or (rules and len(jets) + len(missing) < count):
+            jets.append(words)
+            missing -= rules
+    if len(jets) < count:
+        raise RuntimeError("only %d tie-break jets found" % len(jets))
+    return jets
+
 RANDOM_THEMES = (tied_pt_jet, lattice_jet, wrap_jet, saturating_pt_jet, saturating_mass_jet, zero_pt_jet, truncated_jet, small_jet)
 
 
@@ -571,6 +681,14 @@ def random_case():
         for index in range(model.JETS):
             maker = theme if index < 5 else any_random_jet
             jets.append(maker(rng))
+        rng.shuffle(jets)
+        beats += event_beats(jets, lambda words: scattered_beats(rng, words))
+
+    # equal and near-equal distances whose order only the tie-break or the last mantissa bit decides
+    ties = tie_jets(rng, symmetric_jet, ("neighbour tie", "selection tie"), 5)
+    ties += tie_jets(rng, near_tie_jet, ("selection last bit",), 5)
+    for event in range(2):
+        jets = ties[5 * event:5 * event + 5] + [any_random_jet(rng) for _ in range(3)]
         rng.shuffle(jets)
         beats += event_beats(jets, lambda words: scattered_beats(rng, words))
     return beats, RANDOM_CONFIG, None

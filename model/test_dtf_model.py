@@ -771,7 +771,7 @@ def test_random_case_coverage():
     events, _ = case_judgements("random")
     beats, config, _, _ = load_case("random")
     seen = set()
-    assert 20 <= len(events) <= 28
+    assert 20 <= len(events) <= 30
     assert any(beat.keep == 2 for beat in beats)
     assert any(beat.keep == 0 and not beat.last for beat in beats)
     for event in events:
@@ -830,6 +830,55 @@ def test_random_case_coverage():
                 "zero distance sets merge order", "zero distance sets result"}
     assert expected <= seen, expected - seen
     assert any(len(jet.words) > 16 for event in events for jet in event)
+
+
+def keyed_cluster(slots, neighbour_key, select_key):
+    """Merging with the neighbour and pair searches ordered by other keys than (de, dm, index)."""
+    slots = list(slots)
+    while sum(slot is not None for slot in slots) > 2:
+        live = [index for index, slot in enumerate(slots) if slot is not None]
+        nearest = {}
+        for a in live:
+            nearest[a] = min((neighbour_key(*reference_distance(slots[a].pt, slots[b].pt, model.slot_dr2(slots[a], slots[b])), b), b)
+                             for b in live if b != a)
+        i = min(live, key=lambda a: select_key(*model.slot_distance(slots[a], slots[nearest[a][1]]), a))
+        j = nearest[i][1]
+        slots[min(i, j)] = model.merge_slots(slots[i], slots[j])
+        slots[max(i, j)] = None
+    return slots
+
+
+TIE_KEYS = {
+    "lower": lambda de, dm, index: (de, dm, index),
+    "higher": lambda de, dm, index: (de, dm, -index),
+    "blind": lambda de, dm, index: (de, dm >> 1, index),
+}
+
+
+def test_random_case_has_tie_break_jets():
+    events, _ = case_judgements("random")
+    _, config, _, _ = load_case("random")
+    lower = TIE_KEYS["lower"]
+    seen = set()
+    for event in events:
+        for jet in event:
+            stored, truncated = model.rank([model.unpack_constituent(value) for value in jet.words])
+            initial = model.load(stored)
+            word = model.judge(model.cluster(initial)[0], config, truncated).word
+            assert model.judge(keyed_cluster(initial, lower, lower), config, truncated).word == word
+            if model.judge(keyed_cluster(initial, TIE_KEYS["higher"], lower), config, truncated).word != word:
+                seen.add("neighbour tie")
+            if model.judge(keyed_cluster(initial, lower, TIE_KEYS["higher"]), config, truncated).word != word:
+                seen.add("selection tie")
+            if model.judge(keyed_cluster(initial, lower, TIE_KEYS["blind"]), config, truncated).word != word:
+                seen.add("selection last bit")
+                states = []
+                model.cluster(initial, states)
+                exponents = {model.slot_distance(state[a], state[b])[0] for state in states
+                             for a in range(len(state)) for b in range(a + 1, len(state)) if state[a] and state[b]}
+                if max(exponents) > 0:
+                    seen.add("selection last bit after truncation")
+    assert seen == {"neighbour tie", "selection tie", "selection last bit", "selection last bit after truncation"}, seen
 
 
 def test_framing_case_content():

@@ -1293,6 +1293,124 @@ module rainy_dtf_tb;
     wait (traffic_idle);
   endtask
 
+  // COMMIT AFTER A CORE RESET
+  // Each round shifts the other configuration in behind traffic, resets the core alone in the middle
+  // of an event and commits at a growing offset after rst_n rises, so the later commits meet the
+  // copy that the core asks for after its reset.
+  localparam int COMMIT_OFFSETS [6] = '{0, 1, 2, 3, 4, 6};
+  localparam int CHECK_EVENTS = 2;     // events judged with the new configuration alone in each round
+  localparam int TRAFFIC_SHIFTS = 16;  // ring shifts with the core clock running
+
+  task automatic run_reset_commit();
+    int target;
+    int next_event;
+    int sent;
+    int judged;
+    int half;
+    int first_bit;
+    int cancelled_before;
+    int s;
+    longint fall_cycle;
+    longint commit_cycle;
+    bit shifted;
+    bit committed;
+
+    next_event = 0;
+    sent = 0;
+    for (int round = 0; round < $size(COMMIT_OFFSETS); round++) begin
+      target = round % 2 == 0 ? CONFIG_B : CONFIG_A;
+
+      // The core clock rests for most of the shift to keep the run short, with no jet or copy in
+      // flight. Traffic runs under the old configuration while the last bits go in.
+      drain();
+      @(negedge ring_clk);
+      clock_rest = !copy_busy;
+      first_bit = 160 - TRAFFIC_SHIFTS;
+      ring_shift_bits(config_ring[target], 0, first_bit, 0);
+      clock_rest = 0;
+      @(negedge clk);
+      shifted = 0;
+      fork
+        begin
+          @(negedge ring_clk);
+          ring_shift_bits(config_ring[target], first_bit, 160, 0);
+          shifted = 1;
+        end
+      join_none
+      while (!shifted) begin
+        send_safe(next_event, sent / event_count % JETS);
+        next_event = (next_event + 1) % event_count;
+        sent++;
+      end
+
+      // reset in the middle of an event, with the ones ahead of it in the tiles
+      wait_rule(1);
+      space_first_beats();
+      cancelled_before = cancelled;
+      send_event_split(next_event, half);
+      fall_cycle = cycle;
+      fork
+        begin
+          #(period_ns * 0.1) rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          cancel_unfinished();
+          in_core_reset = 1;
+        end
+      join_none
+      send_beats(-1, event_start[next_event] + half, event_start[next_event + 1]);
+      next_event = (next_event + 1) % event_count;
+      while (cycle < fall_cycle + 12)
+        drive_idle();
+
+      // The refresh copy is taken to end within 256 cycles plus one copy bound, and a commit that
+      // meets it adds another copy bound.
+      rst_n = 1'b1;
+      in_core_reset = 0;
+      reset_rise_cycle = cycle;
+      core_possible = 3'b001 << classify(ring_committed);
+      copy_busy = 1;
+      copy_due = $realtime + 256 * period_ns + copy_bound;
+      copy_config = classify(ring_committed);
+      committed = 0;
+      fork
+        begin
+          @(negedge ring_clk);
+          ring_idle(COMMIT_OFFSETS[round]);
+          ring_update = 1'b1;
+          @(posedge ring_clk);
+          commit_cycle = cycle;
+          @(negedge ring_clk);
+          ring_update = 1'b0;
+          committed = 1;
+        end
+      join_none
+      send_empty_event(1, s);
+
+      // accepted from 256 cycles on, then judged with the new configuration alone
+      while (cycle < reset_rise_cycle + 256 || !committed)
+        drive_idle();
+      send_safe(next_event, sent / event_count % JETS);
+      next_event = (next_event + 1) % event_count;
+      sent++;
+      while (copy_busy)
+        drive_idle();
+      judged = 0;
+      while (judged < CHECK_EVENTS) begin
+        send_safe(next_event, sent / event_count % JETS);
+        next_event = (next_event + 1) % event_count;
+        sent++;
+        if (send_allowed[send_total - 1] == 3'b001 << target)
+          judged++;
+        else
+          fail("bench: event sent after the copy bound may still take the older configuration");
+      end
+      $display("reset_commit: rst_n low from cycle %0d to %0d, %0d events cancelled, %s committed in cycle %0d",
+               fall_cycle, reset_rise_cycle, cancelled - cancelled_before, target == CONFIG_B ? "b" : "a",
+               commit_cycle);
+    end
+    drain();
+  endtask
+
   // WATCHDOG BUDGETS
 
   function automatic longint budget(input string name);
@@ -1301,6 +1419,7 @@ module rainy_dtf_tb;
       "random":        return 40000;
       "config_update": return 40000;
       "ring_reset":    return 60000;
+      "reset_commit":  return 40000;
       default:         return 25000;
     endcase
   endfunction
@@ -1309,7 +1428,7 @@ module rainy_dtf_tb;
     case (name)
       "workload", "idle":            return "workload";
       "core_reset":                  return "resets";
-      "config_update", "ring_reset": return "config";
+      "config_update", "ring_reset", "reset_commit": return "config";
       "close_events":                return "close";
       default:                       return name;
     endcase
@@ -1405,13 +1524,13 @@ module rainy_dtf_tb;
     join_none
 
     if (!(test_name inside {"workload", "partial", "idle", "random", "review", "framing", "core_reset",
-                            "config_update", "ring_reset", "close_events"})) begin
+                            "config_update", "ring_reset", "close_events", "reset_commit"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
     if (!load_case(case_name))
       finish_run();
-    if ((test_name == "config_update" || test_name == "ring_reset") && !have_b) begin
+    if (test_name inside {"config_update", "ring_reset", "reset_commit"} && !have_b) begin
       fail("case config has no second configuration");
       finish_run();
     end
@@ -1431,6 +1550,7 @@ module rainy_dtf_tb;
       "core_reset":    run_core_reset();
       "config_update": run_config_update();
       "ring_reset":    run_ring_reset();
+      "reset_commit":  run_reset_commit();
       "random":        run_random();
       "framing":       run_framing();
       default:         run_all_events();
