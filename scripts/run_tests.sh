@@ -3,47 +3,52 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 mkdir -p build/test
+rm -f build/test/*.status
 
-step() {
+run_step() {
     local name=$1
     shift
-    local log=build/test/$name.log
     local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        printf 'pass  %-28s %5d s\n' "$name" $((SECONDS - start))
+    if "$@" > "build/test/$name.log" 2>&1; then
+        echo "pass $((SECONDS - start))" > "build/test/$name.status"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        printf 'FAIL  %-28s %5d s  %s\n' "$name" $((SECONDS - start)) "$log"
-        tail -n 25 "$log" | sed 's/^/      /'
+        echo "FAIL $((SECONDS - start))" > "build/test/$name.status"
     fi
 }
 
-# MODEL
-step model python3 -m pytest -q model
+# SOURCE CHECKS
+# Sign-off's checks of the sources and the bench's mutants need no layout, so they run beside
+# the flow, each on four cores.
+run_step signoff-source-dtf_tile signoff run signoff/dtf_tile.toml --only lock,design,bench,mutants \
+    -j 4 --out build/signoff/dtf_tile.source &
+run_step signoff-source-rainy_dtf signoff run signoff/rainy_dtf.toml --only lock,design,bench,mutants \
+    -j 4 --out build/signoff/rainy_dtf.source &
 
-# SPECIFICATION CHECKS ON THE SOURCES
-step signoff-source-dtf_tile signoff run signoff/dtf_tile.toml --only lock,design,bench,mutants \
-    --out build/signoff/dtf_tile.source
-step signoff-source-rainy_dtf signoff run signoff/rainy_dtf.toml --only lock,design,bench,mutants \
-    --out build/signoff/rainy_dtf.source
+# MODEL AND FLOW
+run_step model python3 -m pytest -q model
+run_step flow-dtf_tile make tile
+run_step flow-rainy_dtf make top
+run_step floorplan-targets make check-floorplan
+run_step early-dtf_tile make early-tile
+run_step early-rainy_dtf make early-top
+run_step equivalence make equivalence
+wait
 
-# FLOW AT FULL SIZE
-step flow-dtf_tile make tile
-step flow-rainy_dtf make top
-step floorplan-targets make check-floorplan
-step early-dtf_tile make early-tile
-step early-rainy_dtf make early-top
-step equivalence make equivalence
-
+# SUMMARY
+passed=0
+failed=0
+for name in model signoff-source-dtf_tile signoff-source-rainy_dtf flow-dtf_tile flow-rainy_dtf \
+            floorplan-targets early-dtf_tile early-rainy_dtf equivalence; do
+    read -r verdict seconds < "build/test/$name.status"
+    printf '%-4s  %-28s %5d s\n' "$verdict" "$name" "$seconds"
+    if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -n 25 "build/test/$name.log" | sed 's/^/      /'
+    fi
+done
 echo
-if [ $failed -gt 0 ]; then
-    echo "failed: ${failures[*]}"
-fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
