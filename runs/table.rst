@@ -34,4 +34,9 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 18   rainy_dtf  final         -11.9     -67.5     -0.4       0         0      --          09-top-to-gds.rst
 19   rainy_dtf  final         +11.0     0         +11.0      0         0      85,870      09-top-to-gds.rst
 20   both       sign-off      +4.5      0         +9.0       --        0      --          10-signoff-layout.rst
+21   dtf_tile   sign-off      +21.5     0         +9.0       0         0      6,787       signoff-dtf_tile.rst
+22   rainy_dtf  sign-off      +5.9      0         +10.3      0         fail   5,448       signoff-rainy_dtf.rst
+23   rainy_dtf  GDS merge     --        --        --         --        0      --          gds-merge.rst
+24   dtf_tile   sign-off      +21.5     0         +9.0       0         0      6,787       signoff-dtf_tile.rst
+25   dtf_tile   sign-off      +21.5     0         +9.0       0         0      6,787       signoff-dtf_tile.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

@@ -1,0 +1,55 @@
+Sign-off of the tile
+====================
+
+Runs 21, 24 and 25 are whole sign-off runs of ``signoff/dtf_tile.toml`` on
+the routed tile of the RTL frozen at b715ae5, on 8 cores. Runs 21 and 24 used
+the bench of commits 54bca57 and cd353ea, run 25 that of commit 49f0b1d, with
+the tile's GDS streamed again without time stamps. Run 21 failed two checks:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 967 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for dtf_tile: run once with --record, and commit it
+  SIGNOFF FAIL dtf_tile (not signed off): 27 passed; failed: mutants, record
+
+The surviving mutants were answered with better tests (a feeder still
+writing when the next event starts, and a subjet pT minimum on an odd value),
+and the tile is now tested where it stands by four runs of the bench instead
+of one. Run 24 was made with ``--record`` and wrote runs/signoff.csv:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 778 s
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row dtf_tile:record: remove the row
+  SIGNOFF FAIL dtf_tile (not signed off): 28 passed; failed: record
+
+Its only failure was the pending row that the recorded figures made stale,
+which was then removed. Run 25 then passed every check:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 824 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+============================  ==========  ==========  ==========
+figure                        run 21      run 24      run 25
+============================  ==========  ==========  ==========
+checks passed                 27          28          29
+mutants caught, all           25 of 30    27 of 30    27 of 30
+setup slack at SS (ps)        +21.5       +21.5       +21.5
+hold slack (ps)               +9.0        +9.0        +9.0
+synthesized cells             38,065      38,065      38,065
+power on the workload (mW)    5.79        5.79        5.79
+IR drop, worst rail (%)       --          0.197       0.197
+DRC, LVS                      pass        pass        pass
+============================  ==========  ==========  ==========
+
+The IR-drop limit of the tile is 1.0% of the supply.
+
+Power and timing through the SRAM rest on its typical-only model and are
+estimates. Equivalence, crossings, coverage (lines and branches at least 90%)
+and gate simulation from random and all-ones starts passed in both runs.
