@@ -20,9 +20,9 @@ run_step() {
 # SOURCE CHECKS
 # Sign-off's checks of the sources and the bench's mutants need no layout, so they run beside
 # the flow, each on four cores.
-run_step signoff-source-dtf_tile signoff run signoff/dtf_tile.toml --only lock,design,bench,mutants \
+run_step signoff-source-dtf_tile signoff run signoff/dtf_tile.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/dtf_tile.source &
-run_step signoff-source-rainy_dtf signoff run signoff/rainy_dtf.toml --only lock,design,bench,mutants \
+run_step signoff-source-rainy_dtf signoff run signoff/rainy_dtf.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/rainy_dtf.source &
 
 # MODEL AND FLOW
