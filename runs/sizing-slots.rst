@@ -31,8 +31,15 @@ than 11 constituents keep their 11 hardest and are flagged truncated. The
 runs 9 merges for them instead of 14.
 
 The top's own logic was 31,131 cells with 16 entries a feeder, against the
-planned 22,000. Its count at SLOTS = 11 is recorded with the next synthesis of
-the top.
+planned 22,000. With 11 entries a feeder it came to 22,894 cells at commit
+54bca57, and to 22,965 in sign-off's count at the frozen RTL, 4% over the
+plan and well under the ceiling of 44,000.
 
-Not checked here: placed timing at SLOTS = 11, which the next placement of the
-tile gives.
+==========  ===============  ==============
+level       16 slots         11 slots
+==========  ===============  ==============
+tile        47,415           38,065
+top's own   31,131           22,965
+==========  ===============  ==============
+
+The 11-slot tile placed, routed and signed off at 712.7 ps (runs 15 and 25).
