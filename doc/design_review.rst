@@ -108,14 +108,16 @@ R11 come from the first review of the plan, rows C1 to C3 from a second one.
      - The broadcast marks its last word (``cfg_last``). A tile clears its
        complete flag on the first word and sets it on the marked one, and
        activates pending only while the flag is set.
-     - bench run ``config_update``
+     - bench run ``config_update``, tile unit bench case ``tile_config``
+       (a load between the words of a broadcast)
    * - C2
      - After a core reset the ring raises a copy request. A commit during
        that handshake hits held shadow registers and is lost.
      - high
      - The ring keeps its committed value apart from the shadow registers and
        copies it again once the running handshake has ended.
-     - bench run ``ring_reset``
+     - bench run ``reset_commit`` (commits 0 to 6 ring cycles after
+       ``rst_n`` rises), and ``ring_reset`` for commits during other copies
    * - C3
      - Event A with 16 constituents in jet 0 and seven empty jets, event B at
        once. B's jet 0 arrives while feeder 0 still drains A's jet, and a
@@ -124,4 +126,5 @@ R11 come from the first review of the plan, rows C1 to C3 from a second one.
      - An event is accepted at ``in_first`` only if every feeder has drained
        and every tile has a free buffer. Otherwise the whole event is refused
        and ``out_drop`` is raised.
-     - bench run ``close_events``
+     - bench runs ``close_events`` (on each of the eight tiles) and
+       ``framing``
