@@ -59,7 +59,7 @@ else \
 fi
 endef
 
-.PHONY: bench bench-clean $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: unit bench bench-clean $(addprefix bench-,$(BENCH_RUNS))
 
 bench: $(bench_build_$(SIM))
 	@mkdir -p $(SIM_DIR)/$(SIM); \
@@ -78,3 +78,33 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(bench_build_$(SIM))
 
 bench-clean:
 	rm -rf $(SIM_DIR)/verilator $(SIM_DIR)/poppy $(SIM_CELLS) $(SIM_DIR)/verilator-build.log
+
+# UNIT BENCHES
+# Each unit bench is built on its own with Verilator and passes on a last line of BENCH PASS
+# (SMOKE PASS for the top's smoke bench). The tile bench runs once for each vector file and
+# passes when it ends on a count of jets with none failed.
+UNIT_DIR := $(SIM_DIR)/unit
+UNIT_RTL := $(shell grep '^rtl/' $(BENCH_LIST))
+UNIT_BENCHES := dtf_multiplier_tb dtf_divider_tb dtf_merge_tb dtf_tests_tb dtf_tile_tb rainy_dtf_smoke_tb
+UNIT_TILE_CASES := small ties review full config random
+
+$(UNIT_DIR)/%/sim: tb/unit/%.sv $(UNIT_RTL) $(SIM_CELLS)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $* --Mdir $(@D) -j $(SIM_THREADS) -o sim \
+	  $(UNIT_RTL) tb/models/fakeregfile_64x64.sv $(SIM_CELLS) $< > $(@D)/build.log 2>&1 \
+	  || { grep -A 4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/sim)
+	@failed=0; \
+	for bench in dtf_multiplier_tb dtf_divider_tb dtf_merge_tb dtf_tests_tb rainy_dtf_smoke_tb; do \
+	  $(UNIT_DIR)/$$bench/sim > $(UNIT_DIR)/$$bench.log 2>&1; \
+	  if grep -v '^- ' $(UNIT_DIR)/$$bench.log | grep -v '^[[:space:]]*$$' | tail -n 1 | grep -q 'PASS$$'; then \
+	    echo "pass  $$bench"; else echo "FAIL  $$bench  $(UNIT_DIR)/$$bench.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	for case in $(UNIT_TILE_CASES); do \
+	  $(UNIT_DIR)/dtf_tile_tb/sim +vectors=tests/cases/tile_$$case.hex > $(UNIT_DIR)/tile_$$case.log 2>&1; \
+	  if grep -v '^- ' $(UNIT_DIR)/tile_$$case.log | grep -v '^[[:space:]]*$$' | tail -n 1 | grep -q '^[1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "pass  dtf_tile_tb $$case"; else echo "FAIL  dtf_tile_tb $$case  $(UNIT_DIR)/tile_$$case.log"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
