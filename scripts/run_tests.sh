@@ -27,6 +27,7 @@ run_step signoff-source-rainy_dtf signoff run signoff/rainy_dtf.toml --only lock
 
 # MODEL AND FLOW
 run_step model python3 -m pytest -q model
+run_step unit-benches make unit
 run_step flow-dtf_tile make tile
 run_step flow-rainy_dtf make top
 run_step floorplan-targets make check-floorplan
@@ -38,7 +39,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in model signoff-source-dtf_tile signoff-source-rainy_dtf flow-dtf_tile flow-rainy_dtf \
+for name in model unit-benches signoff-source-dtf_tile signoff-source-rainy_dtf flow-dtf_tile flow-rainy_dtf \
             floorplan-targets early-dtf_tile early-rainy_dtf equivalence; do
     read -r verdict seconds < "build/test/$name.status"
     printf '%-4s  %-28s %5d s\n' "$verdict" "$name" "$seconds"
