@@ -39,4 +39,5 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 23   rainy_dtf  GDS merge     --        --        --         --        0      --          gds-merge.rst
 24   dtf_tile   sign-off      +21.5     0         +9.0       0         0      6,787       signoff-dtf_tile.rst
 25   dtf_tile   sign-off      +21.5     0         +9.0       0         0      6,787       signoff-dtf_tile.rst
+26   rainy_dtf  sign-off      +5.9      0         +10.3      0         0      5,448       signoff-rainy_dtf.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

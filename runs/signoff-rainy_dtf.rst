@@ -1,0 +1,66 @@
+Sign-off of the top
+===================
+
+Runs 22 and 26 are whole sign-off runs of ``signoff/rainy_dtf.toml`` on the
+routed top of the frozen RTL (b715ae5), with its eight tiles taken as the
+hardened block of run 25, on 8 cores. Run 22 failed seven checks:
+
+::
+
+  FAIL  structure    5 of 6 items passed, 48 s
+          fail unread_input: 54 unread inputs not listed under [[allow]] what = "unread_input": in_data[101], ...
+  FAIL  crossings    1 of 2 items passed, 144 s
+          fail unlisted/func: 165 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to ...
+  FAIL  lvs          1 of 3 items passed, 251 s
+          fail gds/cells: 1 cells differ between the GDS and the database: dtf_tile is not drawn as in its library
+  FAIL  sdc          17 of 21 items passed, 736 s
+          fail driver/func: clk, in_data[0], in_data[100] and 103 more: driven by BUFx4_ASAP7_75t_L, and no [[timing.port]] gives its driver
+  FAIL  drc          2 of 12 items passed, 1845 s
+  SIGNOFF FAIL rainy_dtf (not signed off): 23 passed; failed: structure, crossings, drc, lvs, sdc, levels, record
+
+Each had its own cause:
+
+- The unread inputs are bits 63:37 of each lane word, which the specification
+  ignores. They are now listed with that reason.
+- The crossings are the two reset synchronizers, the copy's request and
+  acknowledge synchronizers and the shadow registers that the copy captures.
+  Each is now listed with its scheme.
+- The ports' driver and load were in the constraints but not in the
+  configuration. Every port is now given BUFx4_ASAP7_75t_L and 10 fF.
+- LVS and DRC failed on a fault of the GDS merge, which lost most of each
+  tile's instances (run record of the GDS merge).
+- levels and record followed from the tile's open run and the missing row of
+  runs/signoff.csv.
+
+Run 26, with ``--record``, passed every check:
+
+::
+
+  PASS  lvs          7 of 7 items passed, 484 s
+  PASS  mutants      2 of 2 items passed, 1826 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS rainy_dtf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================  ==============  ===================
+figure                        run 22          run 26
+============================  ==============  ===================
+checks passed                 23              29
+setup slack at SS (ps)        +5.9            +5.9
+hold slack (ps)               +10.3           +10.3
+top's own cells               22,965          22,965
+mutants caught, all           --              27 of 30
+mutants caught, control       --              19 of 20
+lines, branches covered       --              99.8%, 98.9%
+power on the workload (mW)    49.6            49.6
+IR drop, VDD and VSS (%)      --              0.80 and 0.54
+DRC, LVS                      fail            pass
+============================  ==============  ===================
+
+The worst setup path runs from a feeder's read index through the 11-way
+multiplexer in front of the tile's write port (``g_feeder[1].u_feeder.index[0]``
+to ``u_tile_1/wr_data[8]``). Sign-off times the top through the tile's Liberty
+views, not flat. The project's flat timing of the top with all eight tiles
+(``make checks``) gave setup +11.1 ps at SS and hold +8.9 ps at FF. Timing and
+power through the SRAM rest on its typical-only model and are estimates. The
+IR-drop limit at the top is 1.5% of the supply, and tile and top together
+reached 0.95% on VDD against 2.5%.
