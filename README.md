@@ -78,11 +78,11 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, sign-off's checks of the sources, the
 bench, its coverage and its mutants at both levels, the flow at full size
-through detailed routing at both levels, the floorplan and scan targets, sign-
-off's early checks of each placed level, the unit benches (`make unit`), and
-the proof that each routed netlist equals the RTL. A run on a clean clone took
-17 minutes on this machine's 15 cores. `make all` builds both levels to GDS and
-their views, `make views` writes the hand-off views, and `make signoff`
+through detailed routing at both levels, the floorplan and scan targets,
+sign-off's early checks of each placed level, the unit benches (`make unit`),
+and the proof that each routed netlist equals the RTL. A run on a clean clone
+took 17 minutes on this machine's 15 cores. `make all` builds both levels to
+GDS and their views, `make views` writes the hand-off views, and `make signoff`
 rebuilds everything and runs the whole sign-off and the project's own checks
 (`make checks`).
 
