@@ -27,3 +27,7 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_merge_interval_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 10050

@@ -58,3 +58,7 @@ max = 520
 [[goal]]
 figure = "bench_merge_interval_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 98000
