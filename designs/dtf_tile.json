@@ -51,7 +51,8 @@
       "+test=workload",
       "+test=random",
       "+test=core_reset",
-      "+test=config_update"
+      "+test=config_update",
+      "+test=ties"
     ]
   },
   "spec": "doc/spec.rst",

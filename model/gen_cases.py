@@ -601,10 +601,10 @@ TIE_RULES = {
 }
 
 
-def decided_by(words, config):
+def decided_by(words, config, rules=TIE_RULES):
     """The tie rules whose change alters the jet's result word."""
     word = keyed_result(words, config)
-    return {name for name, keys in TIE_RULES.items() if keyed_result(words, config, **keys) != word}
+    return {name for name, keys in rules.items() if keyed_result(words, config, **keys) != word}
 
 
 def symmetric_jet(rng):
@@ -652,7 +652,7 @@ def near_tie_jet(rng):
     return words
 
 
-def tie_jets(rng, maker, wanted, count, config=RANDOM_CONFIG):
+def tie_jets(rng, maker, wanted, count, config=RANDOM_CONFIG, rules=TIE_RULES):
     """count jets from maker, each decided by a rule in wanted, and every rule in wanted met."""
     jets = []
     missing = set(wanted)
@@ -660,10 +660,10 @@ def tie_jets(rng, maker, wanted, count, config=RANDOM_CONFIG):
         if len(jets) == count:
             break
         words = maker(rng)
-        rules = decided_by(words, config) & set(wanted)
-        if rules & missing or (rules and len(jets) + len(missing) < count):
+        decided = decided_by(words, config, rules) & set(wanted)
+        if decided & missing or (decided and len(jets) + len(missing) < count):
             jets.append(words)
-            missing -= rules
+            missing -= decided
     if len(jets) < count:
         raise RuntimeError("only %d tie-break jets found" % len(jets))
     return jets
@@ -691,6 +691,161 @@ def random_case():
         jets = ties[5 * event:5 * event + 5] + [any_random_jet(rng) for _ in range(3)]
         rng.shuffle(jets)
         beats += event_beats(jets, lambda words: scattered_beats(rng, words))
+    return beats, RANDOM_CONFIG, None
+
+
+# TIES CASE
+# The four softest kept constituents sit in the last slots, which only jets of SLOTS or more
+# constituents fill.
+
+SOFT_SLOT = model.SLOTS - 4
+
+
+def soft_reversed(index):
+    return SOFT_SLOT + model.SLOTS - 1 - index if index >= SOFT_SLOT else index
+
+
+def soft_higher_slot(de, dm, index):
+    return (de, dm, soft_reversed(index))
+
+
+def soft_mantissa_blind(de, dm, index):
+    return (de, dm >> 1 if index >= SOFT_SLOT else dm, index)
+
+
+def soft_blind_higher_slot(de, dm, index):
+    return (de, dm >> 1 if index >= SOFT_SLOT else dm, soft_reversed(index))
+
+
+def yielding(slot):
+    """Selection key under which one slot loses every tie, as it does when its own neighbour register is too large."""
+    def key(de, dm, index):
+        return (de, dm, index == slot, index)
+    return key
+
+
+SOFT_TIE_RULES = {
+    "soft neighbour tie": {"neighbour_key": soft_higher_slot},
+    "soft selection tie": {"select_key": soft_higher_slot},
+    "soft last bit": {"select_key": soft_mantissa_blind},
+    "soft last bit, higher slot": {"select_key": soft_blind_higher_slot},
+}
+
+# the last two slots never lose a tie to another pair
+YIELD_RULES = {"slot %d yields" % slot: {"select_key": yielding(slot)} for slot in range(SOFT_SLOT, model.SLOTS - 2)}
+SOFT_TIE_RULES.update(YIELD_RULES)
+
+
+def soft_gap(words):
+    """Difference of the two least distances between the soft slots at load, as one unsigned number."""
+    stored, _ = model.rank([model.unpack_constituent(word) for word in words])
+    slots = model.load(stored)
+    soft = [index for index in range(SOFT_SLOT, model.SLOTS) if slots[index] is not None]
+    values = sorted(
+        model.float_value(model.slot_distance(slots[a], slots[b]))
+        for position, a in enumerate(soft)
+        for b in soft[position + 1:]
+    )
+    return values[1] - values[0]
+
+
+def soft_group(rng, near):
+    """Four points whose closest pairs have equal dR2, or dR2 one apart when near.
+
+    The pairs are apart or share a point, so that the order of the merges can matter.
+    """
+    gap = rng.randint(3, 14)
+    step = int(near)
+    far = gap + rng.randint(1, gap)
+    shape = rng.choice(("pairs", "line", "corner") if near else ("pairs", "line", "corner", "square"))
+    if shape == "pairs":
+        apart = rng.randint(2 * gap, 4 * gap)
+        points = [(0, 0), (gap, 0), (apart, 0), (apart + gap, step)]
+    elif shape == "line":
+        points = [(0, 0), (gap, 0), (2 * gap, step), (2 * gap + far, step)]
+    elif shape == "corner":
+        points = [(0, 0), (gap, 0), (step, gap), (-far, 0)]
+    else:
+        points = [(0, 0), (gap, 0), (0, gap), (gap, gap)]
+    if rng.random() < 0.5:
+        points = [(phi, eta) for eta, phi in points]
+    rng.shuffle(points)
+    return points
+
+
+def soft_tie_jet(rng, near):
+    """Seven hard constituents in two prongs, four equal soft ones between them, and softer ones that are cut.
+
+    Equal pt keeps the arrival order in the slots, so the soft group's shuffle sets the index order of its pairs.
+    """
+    count = rng.randint(model.SLOTS, 16)
+    soft_pt = rng.choice([1, 1, rng.randint(2, 40)])
+    eta = rng.randint(-300, 300)
+    phi = rng.randint(-400, 400)
+    separation = rng.randint(30, 120)
+    direction = rng.uniform(0, 2 * math.pi)
+    offset = (separation / 2 * math.cos(direction), separation / 2 * math.sin(direction))
+    prongs = [(eta + offset[0], phi + offset[1]), (eta - offset[0], phi - offset[1])]
+
+    hard = []
+    for index in range(SOFT_SLOT):
+        prong_eta, prong_phi = prongs[index % 2]
+        spread = rng.randint(1, 12)
+        hard.append(random_word(
+            rng,
+            pt=rng.randint(soft_pt + 1, 2000),
+            eta=clamp(int(prong_eta) + rng.randint(-spread, spread), -512, 511),
+            phi=model.wrap(int(prong_phi) + rng.randint(-spread, spread)),
+        ))
+
+    share = rng.uniform(0.2, 0.8)
+    base_eta = int(prongs[0][0] * share + prongs[1][0] * (1 - share)) + rng.randint(-8, 8)
+    base_phi = int(prongs[0][1] * share + prongs[1][1] * (1 - share)) + rng.randint(-8, 8)
+    soft = [
+        random_word(rng, pt=soft_pt, eta=clamp(base_eta + de, -512, 511), phi=model.wrap(base_phi + dp))
+        for de, dp in soft_group(rng, near)
+    ]
+
+    cut = [
+        random_word(rng, pt=rng.randrange(soft_pt), eta=rng.randint(-512, 511), phi=rng.randint(-512, 511))
+        for _ in range(count - model.SLOTS)
+    ]
+
+    # random arrival order, the soft group's own order kept
+    others = hard + cut
+    rng.shuffle(others)
+    places = set(rng.sample(range(count), len(soft)))
+    soft_words = iter(soft)
+    other_words = iter(others)
+    return [next(soft_words) if place in places else next(other_words) for place in range(count)]
+
+
+def soft_tie_maker(near):
+    def maker(rng):
+        while True:
+            words = soft_tie_jet(rng, near)
+            if soft_gap(words) == int(near):
+                return words
+    return maker
+
+
+def ties_case():
+    rng = random.Random(0x5EED0009)
+
+    # exact ties, then near ties with the nearer pair on the higher and on the lower slots
+    groups = (
+        (False, ("soft selection tie", "soft neighbour tie")),
+        (False, tuple(YIELD_RULES)),
+        (True, ("soft last bit",)),
+        (True, ("soft last bit, higher slot",)),
+    )
+    jets = []
+    for near, wanted in groups:
+        jets += tie_jets(rng, soft_tie_maker(near), wanted, 12, rules=SOFT_TIE_RULES)
+    events = into_events(rng, jets, len(jets) // model.JETS)
+    beats = []
+    for event in events:
+        beats += event_beats(event)
     return beats, RANDOM_CONFIG, None
 
 
@@ -752,6 +907,7 @@ CASES = {
     "config": config_case,
     "resets": resets_case,
     "close": close_case,
+    "ties": ties_case,
 }
 
 

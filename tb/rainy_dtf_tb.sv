@@ -10,6 +10,8 @@ module rainy_dtf_tb;
   localparam int MAX_WORDS = JETS * MAX_EVENTS;
   localparam int MAX_SENDS = 512;
   localparam int EVENT_GAP = 24;          // cycles from the last beat of an event to the next in_first
+  localparam int EVENT_PERIOD = 630;      // cycles between in_first beats of the paced loads
+  localparam int WARM_PERIODS = 2;        // paced periods ahead of the power window
   localparam int SAFE_OUTSTANDING = 3;    // unfinished events that leave every tile a free buffer
   localparam int MERGE_LIMIT = 32;
   localparam int DROP_WINDOW = 4;
@@ -98,6 +100,7 @@ module rainy_dtf_tb;
   longint  cycle_budget = 100000;
   bit      bubbles;       // idle cycles inside events
   bit      garbage;       // random stream inputs while in_valid is low
+  int      power_periods; // length of the power window in paced periods, 0 for none
 
   // VECTORS
   logic [135:0] beat_file [MAX_BEATS];
@@ -153,6 +156,21 @@ module rainy_dtf_tb;
   bit         traffic_pause;
   bit         traffic_idle;
   int         traffic_sent;
+
+  // power window, in cycles of the bench's count
+  longint     pace_origin = 0;
+  longint     window_open = -1;
+  longint     window_close = -1;
+  realtime    window_from = 0;
+  longint     window_edges = 0;
+  int         window_events = 0;
+  int         window_jets = 0;
+  int         window_empty_jets = 0;
+  int         window_constituents = 0;
+  bit         stream_counted = 0;
+  bit         stream_open = 0;
+  int         stream_jet = 0;
+  int         stream_fill = 0;
 
   // results and figures
   int         results_checked;
@@ -661,6 +679,66 @@ module rainy_dtf_tb;
     end
   end
 
+  // POWER WINDOW
+  // The window holds the rising edges from the one that starts cycle window_open up to the one
+  // that would start cycle window_close. The run ends in place of that last edge, so that activity
+  // taken from the opening edge to the end of the run covers the window alone.
+
+  // stream at the pins, with each event counted by the cycle of its in_first beat
+  function automatic void count_beat(input longint beat_cycle);
+    if (in_valid !== 1'b1)
+      return;
+    if (in_first === 1'b1) begin
+      stream_counted = beat_cycle >= window_open && beat_cycle < window_close;
+      stream_open = 1;
+      stream_jet = 0;
+      stream_fill = 0;
+      if (stream_counted)
+        window_events++;
+    end
+    if (!stream_open)
+      return;
+    stream_fill += $countones(in_keep);
+    if (stream_counted)
+      window_constituents += $countones(in_keep);
+    if (in_last === 1'b1) begin
+      if (stream_counted && stream_fill > 0)
+        window_jets++;
+      else if (stream_counted)
+        window_empty_jets++;
+      stream_fill = 0;
+      stream_jet++;
+      stream_open = stream_jet < JETS;
+    end
+  endfunction
+
+  always @(posedge clk)
+    count_beat(cycle - 1);
+
+  // Called from the clock generator before the edge that would start cycle window_close. The
+  // beat of the window's last cycle is at the pins then, and is counted here.
+  function automatic void close_window();
+    realtime window_to;
+    longint from_ps;
+    longint to_ps;
+    count_beat(cycle);
+
+    // A cast of $realtime gives whole ns in Verilator, so the time is read into a variable first.
+    window_to = $realtime;
+    from_ps = longint'(window_from * 1000.0);
+    to_ps = longint'(window_to * 1000.0);
+    $display("POWER WINDOW load=%s from_ps=%0d to_ps=%0d cycles=%0d periods=%0d events=%0d jets=%0d empty_jets=%0d constituents=%0d",
+             test_name, from_ps, to_ps, window_edges, power_periods, window_events, window_jets,
+             window_empty_jets, window_constituents);
+
+    // events two periods old must be complete
+    for (int s = 0; s < send_total; s++)
+      if (send_state[s] == ACCEPTED && send_seen[s] != JETS && send_cycle[s] < window_close - 2 * EVENT_PERIOD)
+        fail($sformatf("event %0d (send %0d, in_first in cycle %0d) gave %0d of 8 results by the window's end",
+                       send_origin[s], s, send_cycle[s], send_seen[s]));
+    finish_run();
+  endfunction
+
   // STREAM DRIVER
   // Drivers run on the falling edge, so a beat set now is sampled on the next rising edge and
   // counts as being at the pins in the current cycle.
@@ -957,24 +1035,38 @@ module rainy_dtf_tb;
     $display("FIGURE event_interval_cycles %0d", interval);
   endtask
 
-  task automatic run_partial();
+  // Full and partial load send one event at the start of every period. With a power window the
+  // run sends the warm-up and window periods, and the window's end stops it.
+  task automatic run_paced();
     int s;
-    longint start;
-    start = cycle;
-    for (int e = 0; e < 6 && e < event_count; e++) begin
-      while (cycle < start + 630 * e)
+    int periods;
+    longint slot;
+    periods = power_periods > 0 ? WARM_PERIODS + power_periods : event_count;
+    for (int p = 0; p < periods; p++) begin
+      slot = pace_origin + longint'(EVENT_PERIOD) * p;
+      while (cycle < slot)
         drive_idle();
+      if (cycle != slot)
+        fail($sformatf("period %0d starts in cycle %0d, the last event ran past it", p, slot));
       if (!rule_met())
-        $display("partial: event %0d sent at cycle %0d before the acceptance rule held", e, cycle);
-      send_event(e, 0, 0, 0, s);
+        fail($sformatf("period %0d: the acceptance rule does not hold in cycle %0d", p, cycle));
+      send_event(p % event_count, 0, 0, 0, s);
+      if (send_cycle[s] != slot)
+        fail($sformatf("period %0d: in_first in cycle %0d, expected %0d", p, send_cycle[s], slot));
     end
-    drain();
+    if (power_periods > 0)
+      forever drive_idle();
+    else
+      drain();
   endtask
 
   task automatic run_idle();
     held_data = out_data;
     hold_outputs = 1;
-    idle_cycles(3000);
+    if (power_periods > 0)
+      forever drive_idle();
+    else
+      idle_cycles(3000);
   endtask
 
   // The second pass moves every jet to another tile and starts events sooner than the acceptance
@@ -1156,6 +1248,14 @@ module rainy_dtf_tb;
   task automatic run_all_events();
     for (int e = 0; e < event_count; e++)
       send_safe(e);
+    drain();
+  endtask
+
+  // Every event is sent once at each rotation, so every tile clusters every jet.
+  task automatic run_ties();
+    for (int rotation = 0; rotation < JETS; rotation++)
+      for (int e = 0; e < event_count; e++)
+        send_safe(e, rotation);
     drain();
   endtask
 
@@ -1426,7 +1526,7 @@ module rainy_dtf_tb;
 
   function automatic string case_of(input string name);
     case (name)
-      "workload", "idle":            return "workload";
+      "workload", "full", "idle":    return "workload";
       "core_reset":                  return "resets";
       "config_update", "ring_reset", "reset_commit": return "config";
       "close_events":                return "close";
@@ -1488,6 +1588,8 @@ module rainy_dtf_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.7127;
+    if (!$value$plusargs("power_periods=%d", power_periods))
+      power_periods = 0;
     case_name = case_of(test_name);
     $display("test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
     cycle_budget = budget(test_name);
@@ -1507,7 +1609,13 @@ module rainy_dtf_tb;
           wait (!clock_rest);
           #(clk_low);
         end
+        if (cycle + 1 == window_close)
+          close_window();
         cycle++;
+        if (cycle == window_open)
+          window_from = $realtime;
+        if (cycle >= window_open && window_open >= 0)
+          window_edges++;
         clk = 1'b1;
         #(clk_high);
         clk = 1'b0;
@@ -1523,9 +1631,13 @@ module rainy_dtf_tb;
       end
     join_none
 
-    if (!(test_name inside {"workload", "partial", "idle", "random", "review", "framing", "core_reset",
-                            "config_update", "ring_reset", "close_events", "reset_commit"})) begin
+    if (!(test_name inside {"workload", "full", "partial", "idle", "random", "review", "framing", "core_reset",
+                            "config_update", "ring_reset", "close_events", "reset_commit", "ties"})) begin
       fail({"unknown test ", test_name});
+      finish_run();
+    end
+    if (power_periods < 0 || (power_periods > 0 && !(test_name inside {"full", "partial", "idle"}))) begin
+      fail($sformatf("power_periods=%0d needs the test full, partial or idle", power_periods));
       finish_run();
     end
     if (!load_case(case_name))
@@ -1539,12 +1651,22 @@ module rainy_dtf_tb;
       raise_subjet_pt_min();
 
     reset_both();
-    configure(config_ring[0], !(test_name inside {"workload", "partial", "idle"}));
+    configure(config_ring[0], !(test_name inside {"workload", "full", "partial", "idle"}));
     @(negedge clk);
+
+    // The three loads reset and configure alike, so their windows open in the same cycle.
+    pace_origin = cycle;
+    if (power_periods > 0) begin
+      window_open = pace_origin + longint'(EVENT_PERIOD) * WARM_PERIODS;
+      window_close = window_open + longint'(EVENT_PERIOD) * power_periods;
+      if (cycle_budget < window_close + EVENT_PERIOD)
+        cycle_budget = window_close + EVENT_PERIOD;
+    end
 
     case (test_name)
       "workload":      run_workload();
-      "partial":       run_partial();
+      "full",
+      "partial":       run_paced();
       "idle":          run_idle();
       "close_events":  run_close();
       "core_reset":    run_core_reset();
@@ -1553,6 +1675,7 @@ module rainy_dtf_tb;
       "reset_commit":  run_reset_commit();
       "random":        run_random();
       "framing":       run_framing();
+      "ties":          run_ties();
       default:         run_all_events();
     endcase
 
