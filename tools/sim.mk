@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 BENCH_TOP := rainy_dtf_tb
 BENCH_LIST := tb/bench.f
-BENCH_RUNS := workload partial idle random review framing core_reset config_update ring_reset close_events reset_commit
+BENCH_RUNS := workload full partial idle ties random review framing core_reset config_update ring_reset close_events reset_commit
 BENCH_SOURCES = $(shell grep -v '^[[:space:]]*\(//\|$$\)' $(BENCH_LIST))
 
 # CLOCK GATE MODEL
