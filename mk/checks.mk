@@ -78,12 +78,16 @@ check-flat-timing: $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
 	  --sdc constraints/$(TOP).func.sdc $(CHECK_CLOCKS) --timer "$(FLAT_TIMER)" --work $(CHECK_DIR)/flat_timing
 
 # POWER
-# Power is taken at the typical corner, as sign-off takes it, from the main testbench's runs.
+# Power is taken at the typical corner, as sign-off takes it, over a window of paced event periods
+# at full, partial and idle load. The breakdown by unit goes to breakdown.csv in the work folder.
+CHECK_POWER_PERIODS ?= 6
+
 check-power: $(CHECK_MODELS) $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
 	python3 scripts/power_report.py \
 	  --tile-netlist $(call check_netlist,$(TILE)) --top-netlist $(call check_netlist,$(TOP)) \
 	  --tile-spef $(call check_spef,$(TILE)) --top-spef $(call check_spef,$(TOP)) \
-	  --sdc constraints/$(TOP).func.sdc --corner TT --rtl $(CHECK_RTL) tb/rainy_dtf_tb.sv \
+	  --sdc constraints/$(TOP).func.sdc --corner TT --periods $(CHECK_POWER_PERIODS) \
+	  --rtl $(CHECK_RTL) tb/rainy_dtf_tb.sv \
 	  --models $(CHECK_MODELS) --bench tb/rainy_dtf_tb.sv --simulator "$(call check_simulate,rainy_dtf_tb)" \
 	  --activity "$(CHECK_ACTIVITY)" --timer "$(CHECK_PNR)" --work $(CHECK_DIR)/power
 

@@ -1,20 +1,58 @@
 #!/usr/bin/env python3
 import argparse
+import csv
+import json
 import os
 import pathlib
 import re
 import shlex
 import subprocess
 import sys
+from collections import Counter, defaultdict
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import netlist  # noqa: E402
 
-LOADS = ("workload", "partial", "idle")
+LOADS = ("full", "partial", "idle")
 LIMITS = {"partial": 0.35, "idle": 0.15}
 SCOPE = "rainy_dtf_tb/dut"
+EVENT_CYCLES = 630
 NET_LINE = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
+SAIF_HEADER = re.compile(r"\((SAIFILE|SAIFVERSION|DIRECTION|DESIGN|PROGRAM_NAME|VERSION|DIVIDER|TIMESCALE)\b")
+
+# POWER WINDOW
+WINDOW_LINE = re.compile(r"POWER WINDOW load=(?P<load>\w+) from_ps=(?P<from_ps>\d+) to_ps=(?P<to_ps>\d+) "
+                         r"cycles=(?P<cycles>\d+) periods=(?P<periods>\d+) events=(?P<events>\d+) "
+                         r"jets=(?P<jets>\d+) empty_jets=(?P<empty_jets>\d+) constituents=(?P<constituents>\d+)")
+PER_PERIOD = {
+    "full": {"events": 1, "jets": 8, "empty_jets": 0, "constituents": 128},
+    "partial": {"events": 1, "jets": 2, "empty_jets": 6, "constituents": 16},
+    "idle": {"events": 0, "jets": 0, "empty_jets": 0, "constituents": 0},
+}
+
+# UNITS
+TILE_UNITS = (
+    (r"elements\[", "PEs"),
+    (r"tree\.", "min tree"),
+    (r"merge\.", "merge"),
+    (r"tests\.", "tests"),
+    (r"control\.|root_gate\.", "control"),
+    (r"sram\.|write_|read_|reset_port_n|reset_delay|\w+_in\b|\w+_port_gate\.", "SRAM and ports"),
+    (r"config_registers\.", "configuration"),
+)
+TOP_UNITS = (
+    (r"g_feeder\[", "feeders"),
+    (r"u_input\.|in_", "input"),
+    (r"u_collector\.", "collector"),
+    (r"u_config\.", "configuration"),
+    (r"u_ring\.", "ring"),
+    (r"u_reset_sync\.|u_reset_stretch\.|u_ring_reset_sync\.", "resets and syncs"),
+)
+CATEGORIES = ("clock tree", "registers", "logic", "leakage")
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 
 
 class Failure(Exception):
@@ -30,6 +68,29 @@ def run(command, log, **options):
     return text
 
 
+def bench_passed(text):
+    return re.search(r"^BENCH PASS$", text, re.M) and "BENCH FAIL" not in text
+
+
+def read_window(text, load, periods, log):
+    lines = [line.strip() for line in text.splitlines() if line.strip().startswith("POWER WINDOW")]
+    if len(lines) != 1:
+        raise Failure(f"{log} has {len(lines)} POWER WINDOW lines, where exactly one is expected")
+    match = WINDOW_LINE.fullmatch(lines[0])
+    if not match:
+        raise Failure(f"unreadable window line in {log}: {lines[0]}")
+    window = {key: value if key == "load" else int(value) for key, value in match.groupdict().items()}
+    expected = {"load": load, "periods": periods, "cycles": EVENT_CYCLES * periods}
+    expected |= {key: count * periods for key, count in PER_PERIOD[load].items()}
+    wrong = [f"{key}={window[key]} where {value} is expected" for key, value in expected.items()
+             if window[key] != value]
+    if window["to_ps"] <= window["from_ps"]:
+        wrong.append(f"it ends at {window['to_ps']} ps before it opens")
+    if wrong:
+        raise Failure(f"the {load} window is not a {load} load of {periods} periods: {', '.join(wrong)}")
+    return lines[0], window
+
+
 # ACTIVITY
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
@@ -42,10 +103,12 @@ def escape(name):
 def read_saif(path):
     """Toggle counts of each net, by scope, from a SAIF file that lists nets alone."""
     scopes, stack, in_net, duration = {}, [], False, None
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         line = line.strip()
         if line.startswith("(DURATION"):
-            duration = line.split()[1].rstrip(")")
+            duration = int(line.split()[1].rstrip(")"))
+        elif line.startswith("(TIMESCALE") and line != "(TIMESCALE 1 ps)":
+            raise Failure(f"{path} is not in ps ({line})")
         elif line.startswith("(INSTANCE"):
             stack.append(unescape(line.split(None, 1)[1]))
             scopes.setdefault("/".join(stack), {})
@@ -62,6 +125,8 @@ def read_saif(path):
             low, high, unknown, toggles = map(int, match.groups()[1:])
             scopes["/".join(stack)][unescape(match.group(1))] = \
                 f"(T0 {low + unknown}) (T1 {high}) (TX 0) (TC {toggles})"
+        elif line and (in_net or not SAIF_HEADER.match(line)):
+            raise Failure(f"{path} line {number} is not read: {line[:80]}")
     if duration is None or SCOPE not in scopes:
         raise Failure(f"{path} has no duration or no scope {SCOPE}")
     return duration, scopes
@@ -97,23 +162,185 @@ def write_pin_saif(path, duration, scopes, top, modules):
 
 # POWER
 def power(args, saif, load):
+    report = args.work / f"{load}.rpt"
+    instances = args.work / f"{load}_instances.json"
     environment = dict(os.environ, POWER_CORNER=args.corner, POWER_TOP=args.top, POWER_TILE=args.tile,
                        POWER_TILE_NETLIST=args.tile_netlist, POWER_TOP_NETLIST=args.top_netlist,
                        POWER_SDC=args.sdc, POWER_TILE_SPEF=args.tile_spef, POWER_TOP_SPEF=args.top_spef,
-                       POWER_SAIF=str(saif), POWER_SCOPE=SCOPE, POWER_REPORT=str(args.work / f"{load}.rpt"))
-    text = run(shlex.split(args.timer) + ["scripts/power_report.tcl"], args.work / f"{load}_power.log",
-               env=environment)
+                       POWER_SAIF=str(saif), POWER_SCOPE=SCOPE, POWER_REPORT=str(report),
+                       POWER_INSTANCES=str(instances))
+    for stale in (report, instances):
+        stale.unlink(missing_ok=True)
+    log = args.work / f"{load}_power.log"
+    text = run(shlex.split(args.timer) + ["scripts/power_report.tcl"], log, env=environment)
     annotated = re.search(r"Annotated (\d+) pin activities", text)
     bare = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
     nets = re.search(r"^power nets (\d+)$", text, re.M)
-    report = (args.work / f"{load}.rpt").read_text()
-    rows = {row[0]: float(row[4]) for row in (line.split() for line in report.splitlines())
+    rows = {row[0]: float(row[4]) for row in (line.split() for line in report.read_text().splitlines())
             if len(row) >= 5 and row[0] in ("Total", "Macro")}
     if not annotated or not bare or not nets or len(rows) != 2:
-        raise Failure(f"no activity, parasitics or power found in {args.work / f'{load}_power.log'}")
+        raise Failure(f"no activity, parasitics or power found in {log}")
     if int(bare.group(1)) > 0.01 * int(nets.group(1)):
         raise Failure(f"{bare.group(1)} of {nets.group(1)} nets have no parasitics at {load}")
-    return rows["Total"], rows["Macro"], int(annotated.group(1))
+    cells = json.loads(instances.read_text())
+    if not isinstance(cells, list) or not cells:
+        raise Failure(f"{instances} lists no cells")
+    return rows["Total"], rows["Macro"], int(annotated.group(1)), cells
+
+
+# ATTRIBUTION
+def unit_by_name(name, rules):
+    for pattern, unit in rules:
+        if re.match(pattern, name):
+            return unit
+    return None
+
+
+def majority(units):
+    counts = Counter(units)
+    return max(counts, key=counts.get)
+
+
+def first_units(start, step, unit_of, passes):
+    """Units of the cells first reached from start, one level of cells at a time."""
+    seen, frontier = {start}, [start]
+    while frontier:
+        found, following = [], []
+        for cell in frontier:
+            for other in step(cell):
+                if other in seen:
+                    continue
+                seen.add(other)
+                if other in unit_of:
+                    found.append(unit_of[other])
+                elif other in passes:
+                    following.append(other)
+        if found:
+            return majority(found)
+        frontier = following
+    return None
+
+
+def attribute(module, blocks, rules):
+    """Unit and category of every cell of one flat level."""
+    loads, drivers = netlist.loads_by_net(module, blocks)
+    kinds, units = {}, {}
+    for name, (master, pins) in module.instances.items():
+        if master in blocks:
+            kinds[name] = "block"
+        elif master.startswith("fakeregfile"):
+            kinds[name] = "macro"
+        elif REGISTER.match(master):
+            kinds[name] = "register"
+        elif CLOCK_GATE.match(master):
+            kinds[name] = "gate"
+        else:
+            kinds[name] = "logic"
+        if kinds[name] != "block" and (unit := unit_by_name(name, rules)):
+            units[name] = unit
+        elif kinds[name] in ("register", "macro"):
+            units[name] = "other"
+
+    outputs, inputs = defaultdict(list), defaultdict(list)
+    for name, (master, pins) in module.instances.items():
+        for pin, net in pins.items():
+            (outputs if netlist.is_output(master, pin, blocks) else inputs)[name].append(net)
+
+    def forward(cell):
+        return [load for net in outputs[cell] for load, _ in loads.get(net, [])]
+
+    def backward(cell):
+        return [driver for net in inputs[cell] for driver, _ in drivers.get(net, [])]
+
+    # Clock nets are found backwards from the clock pins, through buffers, inverters and gates.
+    clock_cells, clock_nets = set(), set()
+    pending = [net for name, (_, pins) in module.instances.items() if kinds[name] not in ("logic", "gate")
+               for pin, net in pins.items() if pin in CLOCK_PINS]
+    while pending:
+        net = pending.pop()
+        if net in clock_nets:
+            continue
+        clock_nets.add(net)
+        for driver, _ in drivers.get(net, []):
+            master, pins = module.instances[driver]
+            if kinds[driver] == "gate":
+                clock_cells.add(driver)
+                pending.append(pins["CLK"])
+            elif kinds[driver] == "logic" and re.match(r"(BUF|INV|CKINV)", master):
+                clock_cells.add(driver)
+                pending += inputs[driver]
+
+    # Unnamed clock gates, then combinational cells, take the unit of the registers they reach first.
+    # Where nothing is reached ahead (wires into a tile or out to a port), the cells that feed them count.
+    logic = {name for name, kind in kinds.items() if kind == "logic"}
+    for kind in ("gate", "logic"):
+        sources = dict(units)
+        for name in [name for name in kinds if kinds[name] == kind and name not in sources]:
+            units[name] = (first_units(name, forward, sources, logic)
+                           or first_units(name, backward, sources, logic) or "other")
+
+    categories = {}
+    for name, kind in kinds.items():
+        if kind == "register":
+            categories[name] = "registers"
+        elif kind == "gate" or name in clock_cells:
+            categories[name] = "clock tree"
+        elif kind == "logic":
+            categories[name] = "logic"
+    return units, categories, kinds
+
+
+def breakdown(cells, modules, args):
+    """Standard-cell power of one load by level, unit, tile and category, in watts."""
+    top = modules[args.top]
+    levels = {args.top: attribute(top, modules, TOP_UNITS),
+              args.tile: attribute(modules[args.tile], modules, TILE_UNITS)}
+    tiles = sum(master == args.tile for master, _ in top.instances.values())
+    expected = sum(kind != "block" for kind in levels[args.top][2].values()) + \
+        tiles * sum(kind != "block" for kind in levels[args.tile][2].values())
+    if len(cells) != expected:
+        raise Failure(f"the timer listed {len(cells)} cells where the netlists hold {expected}")
+
+    table = defaultdict(float)
+    for cell in cells:
+        name = unescape(cell["name"])
+        head, _, rest = name.partition("/")
+        if rest and head in top.instances and top.instances[head][0] == args.tile:
+            level, index, name = args.tile, int(re.search(r"(\d+)$", head).group(1)), rest
+        else:
+            level, index = args.top, None
+        units, categories, kinds = levels[level]
+        if name not in kinds:
+            raise Failure(f"the timer reported a cell {cell['name']} that is not in the netlists")
+        if kinds[name] == "macro":
+            continue
+        unit = units.get(name, "other")
+        category = categories.get(name, "logic")
+        table[level, unit, index, category] += cell["internal"] + cell["switching"]
+        table[level, unit, index, "leakage"] += cell["leakage"]
+    return table
+
+
+def unit_order(args):
+    tile = [unit for _, unit in TILE_UNITS] + ["other"]
+    top = [unit for _, unit in TOP_UNITS] + ["other"]
+    return [(args.tile, unit) for unit in tile] + [(args.top, unit) for unit in top]
+
+
+def write_breakdown(path, tables, args):
+    indices = sorted({key[2] for table in tables.values() for key in table if key[2] is not None})
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["load", "level", "unit", "tile"] + [f"{c.replace(' ', '_')}_mW" for c in CATEGORIES]
+                        + ["total_mW"])
+        for load, table in tables.items():
+            for level, unit in unit_order(args):
+                for index in ([None] if level == args.top else ["all"] + indices):
+                    values = [sum(value for (lv, un, ix, ca), value in table.items()
+                                  if lv == level and un == unit and ca == category
+                                  and (index == "all" or ix == index)) for category in CATEGORIES]
+                    writer.writerow([load, level, unit, "" if index is None else index]
+                                    + [f"{1e3 * value:.5f}" for value in values] + [f"{1e3 * sum(values):.5f}"])
 
 
 def main():
@@ -126,7 +353,8 @@ def main():
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--corner", default="TT")
-    parser.add_argument("--rtl", nargs="+", required=True, help="RTL and testbench, run once to find the window")
+    parser.add_argument("--periods", type=int, default=6, help="event periods of 630 cycles in the window")
+    parser.add_argument("--rtl", nargs="+", required=True, help="RTL and testbench, run for each load's window")
     parser.add_argument("--models", nargs="+", default=[])
     parser.add_argument("--bench", required=True)
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the testbench")
@@ -134,47 +362,91 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script of timing commands")
     parser.add_argument("--work", required=True, type=pathlib.Path)
     args = parser.parse_args()
+    if args.periods < 1:
+        parser.error("--periods must be at least 1")
     args.work.mkdir(parents=True, exist_ok=True)
+    simulator = shlex.split(args.simulator)
+    plus = ["+seed=1", "+period_ns=0.7127", f"+power_periods={args.periods}"]
 
     try:
-        # The window opens once the testbench has reset and configured the macro, which takes the
-        # same time in all three runs. The workload's RTL run tells when that is.
-        plus = ["+seed=1", "+period_ns=0.7127"]
-        text = run(shlex.split(args.simulator) + args.rtl + args.models + ["+test=workload"] + plus,
-                   args.work / "window.log")
-        window = re.search(r"^workload: load from ([\d.]+) ns", text, re.M)
-        if not window:
-            raise Failure(f"the workload run gave no load window, see {args.work / 'window.log'}")
-        start_ps = round(float(window.group(1)) * 1000)
-
-        modules = netlist.read(args.tile_netlist) | netlist.read(args.top_netlist)
-        figures = {}
+        # WINDOWS
+        windows = {}
         for load in LOADS:
+            log = args.work / f"{load}_rtl.log"
+            text = run(simulator + args.rtl + args.models + [f"+test={load}"] + plus, log)
+            if not bench_passed(text):
+                raise Failure(f"the {load} run failed on the RTL, see {log}")
+            windows[load] = read_window(text, load, args.periods, log)
+        lengths = {load: window["to_ps"] - window["from_ps"] for load, (_, window) in windows.items()}
+        if len(set(lengths.values())) != 1:
+            spans = ", ".join(f"{load} {length} ps" for load, length in lengths.items())
+            raise Failure(f"the windows of the three loads differ in length: {spans}")
+
+        # NETLIST RUNS
+        modules = netlist.read(args.tile_netlist) | netlist.read(args.top_netlist)
+        figures, tables = {}, {}
+        for load in LOADS:
+            line, window = windows[load]
             saif = args.work / f"{load}.saif"
-            activity = shlex.split(args.activity.format(saif=saif, start_ps=start_ps))
+            saif.unlink(missing_ok=True)
+            log = args.work / f"{load}.log"
+            activity = shlex.split(args.activity.format(saif=saif, start_ps=window["from_ps"]))
             sources = [args.tile_netlist, args.top_netlist] + args.models + [args.bench]
-            text = run(shlex.split(args.simulator) + activity + sources + [f"+test={load}"] + plus,
-                       args.work / f"{load}.log")
-            if not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text:
-                raise Failure(f"the {load} run failed on the netlist, see {args.work / f'{load}.log'}")
+            text = run(simulator + activity + sources + [f"+test={load}"] + plus, log)
+            if not bench_passed(text):
+                raise Failure(f"the {load} run failed on the netlist, see {log}")
+            if read_window(text, load, args.periods, log)[0] != line:
+                raise Failure(f"the {load} window on the netlist differs from the RTL's, see {log}")
             duration, scopes = read_saif(saif)
+            if duration != lengths[load]:
+                raise Failure(f"{saif} lasts {duration} ps where the window lasts {lengths[load]} ps")
             written = write_pin_saif(args.work / f"{load}_pins.saif", duration, scopes, args.top, modules)
-            total, macro, annotated = power(args, args.work / f"{load}_pins.saif", load)
+            total, macro, annotated, cells = power(args, args.work / f"{load}_pins.saif", load)
             if annotated < 0.95 * written:
                 raise Failure(f"only {annotated} of {written} cell pins took their activity at {load}")
-            figures[load] = (total, macro, annotated, written, int(duration) / 1000)
-    except (Failure, OSError, ValueError, KeyError) as error:
-        print(f"FAIL power: the report could not be made: {error}")
+            tables[load] = breakdown(cells, modules, args)
+            units = sum(tables[load].values())
+            if abs(units - (total - macro)) > 0.005 * (total - macro):
+                raise Failure(f"the units of {load} sum to {1e3 * units:.3f} mW where the standard cells "
+                              f"take {1e3 * (total - macro):.3f} mW")
+            figures[load] = (total, macro, annotated, written)
+        write_breakdown(args.work / "breakdown.csv", tables, args)
+    except (Failure, OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"FAIL power: {error}")
         sys.exit(2)
 
     # RESULTS
-    print(f"window from {start_ps / 1000:.1f} ns to the end of each run, at {args.corner}, netlists "
-          f"{args.tile_netlist} and {args.top_netlist}, parasitics {args.tile_spef} and {args.top_spef}")
-    print(f"{'load':10} {'window ns':>10} {'cells mW':>9} {'SRAMs mW':>9} {'total mW':>9} {'pins':>16}")
-    for load, (total, macro, annotated, written, length) in figures.items():
-        print(f"{load:10} {length:10.1f} {1e3 * (total - macro):9.3f} {1e3 * macro:9.3f} {1e3 * total:9.3f} "
-              f"{annotated:>7} of {written:<7}")
-    full = figures["workload"][0] - figures["workload"][1]
+    window = windows["full"][1]
+    print(f"corner {args.corner}, window of {lengths['full'] / 1000:.1f} ns, {window['cycles']} cycles or "
+          f"{window['periods']} periods of {EVENT_CYCLES} cycles, in every load")
+    print(f"netlists {args.tile_netlist} and {args.top_netlist}, parasitics {args.tile_spef} and {args.top_spef}")
+    print(f"{'load':10} {'from ns':>9} {'cells mW':>9} {'SRAMs mW*':>10} {'total mW':>9} {'pins':>16}")
+    for load, (total, macro, annotated, written) in figures.items():
+        print(f"{load:10} {windows[load][1]['from_ps'] / 1000:9.1f} {1e3 * (total - macro):9.3f} "
+              f"{1e3 * macro:10.3f} {1e3 * total:9.3f} {annotated:>7} of {written:<7}")
+    print("* SRAM power rests on the SRAM's typical-only view and is an estimate")
+
+    # BREAKDOWN
+    print(f"\nstandard-cell power by unit, mW, tile units summed over the tiles ({args.work / 'breakdown.csv'})")
+    print(f"{'':30}" + "".join(f"{load:>10}" for load in LOADS))
+    for level, unit in unit_order(args):
+        values = [sum(v for (lv, un, _, _), v in tables[load].items() if lv == level and un == unit)
+                  for load in LOADS]
+        label = f"{'tile' if level == args.tile else 'top'} {unit}"
+        print(f"{label:30}" + "".join(f"{1e3 * v:10.3f}" for v in values))
+    for category in CATEGORIES:
+        values = [sum(v for (_, _, _, ca), v in tables[load].items() if ca == category) for load in LOADS]
+        print(f"{category:30}" + "".join(f"{1e3 * v:10.3f}" for v in values))
+    print(f"{'sum of units':30}" + "".join(f"{1e3 * sum(tables[load].values()):10.3f}" for load in LOADS))
+
+    indices = sorted({key[2] for key in tables["full"] if key[2] is not None})
+    print(f"\n{'standard cells by tile, mW':30}" + "".join(f"{index:>8}" for index in indices))
+    for load in LOADS:
+        per_tile = [sum(v for (_, _, ix, _), v in tables[load].items() if ix == index) for index in indices]
+        print(f"{load:30}" + "".join(f"{1e3 * v:8.3f}" for v in per_tile))
+    print()
+
+    full = figures["full"][0] - figures["full"][1]
     failed = 0
     for load, limit in LIMITS.items():
         ratio = (figures[load][0] - figures[load][1]) / full

@@ -31,4 +31,8 @@ puts "power nets [llength [get_nets -hierarchical *]]"
 
 # ACTIVITY
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+
+# POWER
 report_power -digits 4 > $::env(POWER_REPORT)
+set leaves [get_cells -hierarchical -filter "is_hierarchical == false" *]
+report_power -instances $leaves -digits 5 -format json > $::env(POWER_INSTANCES)
