@@ -121,12 +121,14 @@ module dtf_tile #(
   end
 
   // ROOT CLOCK GATE
+  // A finished jet waits for its acknowledge with the core clock stopped. The registered
+  // acknowledge opens the gate for the one edge that clears res_valid.
   logic busy;
   logic core_clk;
 
   dtf_clock_gate root_gate (
     .clk        (clk),
-    .enable     (~reset_n | busy | jet_valid_in | cfg_valid_in),
+    .enable     (~reset_n | busy | jet_valid_in | cfg_valid_in | ack_in),
     .test_enable(scan_en),
     .gated_clk  (core_clk)
   );

@@ -442,7 +442,7 @@ module dtf_tile_ctrl #(
       tree_write <= '0;
       q_bus_select <= 1'b0;
     end else begin
-      busy <= (phase != IDLE) || (queue_count != 0) || res_valid || jet_valid || queue_pop;
+      busy <= (phase != IDLE) || (queue_count != 0) || jet_valid || queue_pop;
       jet_done <= 1'b0;
       config_activate <= 1'b0;
       read_enable <= 1'b0;
