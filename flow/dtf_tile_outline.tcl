@@ -1,3 +1,3 @@
 # Written by flow/outline.py from the synthesized dtf_tile netlist.
-set tile_width 119.232
-set tile_height 84.240
+set tile_width 115.776
+set tile_height 86.400

@@ -84,8 +84,24 @@ def tile_outline(args, tile, top, sizes):
             low = middle
         else:
             high = middle
-    width = snap_up(low, settings.number(top, "tile_x_grid"))
-    height = snap_up(core_area / (width - 2 * margin) + 2 * margin, settings.number(top, "tile_y_grid"))
+
+    # GRID
+    # Of the grid widths near the ideal one, the tile takes the smallest outline that holds
+    # the core and keeps the die within its ratio's tolerance.
+    x_grid = settings.number(top, "tile_x_grid")
+    y_grid = settings.number(top, "tile_y_grid")
+    target = settings.number(top, "die_ratio")
+    tolerance = settings.number(top, "die_ratio_tolerance")
+    choices = []
+    for step in range(-4, 5):
+        width = snap_up(low, x_grid) + step * x_grid
+        height = snap_up(core_area / (width - 2 * margin) + 2 * margin, y_grid)
+        ratio = (4 * width + 3 * channel_x + 2 * edge) / (strip + 2 * height + channel_y + edge)
+        if abs(ratio / target - 1) <= tolerance:
+            choices.append((width * height, width, height))
+    if not choices:
+        sys.exit("outline.py: no tile outline on the grid keeps the die within its ratio")
+    _, width, height = min(choices)
 
     print(f"tile cells      {cells:10.1f} um2, {flops} flip-flops, scan adds {scan:.1f} um2")
     print(f"tile SRAM       {sram_area:10.1f} um2")

@@ -5,9 +5,10 @@ set hard_blocks {dtf_tile}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFL* DHL* DLL*}
 
 # FLOORPLAN
-set utilization 0.50
+set utilization 0.62
 set die_ratio 2.5
-set planned_strip_height 20.0
+set die_ratio_tolerance 0.02
+set planned_strip_height 13.5
 set channel_x 8.64
 set channel_y 9.72
 set edge_margin 1.728
