@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 export PLATFORM_DIR
 
 TILE := dtf_tile
@@ -26,7 +27,7 @@ setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' flow/$(1
 .PHONY: all views signoff tile top synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile \
         gds-tile views-tile congestion-tile synth-top floorplan-top scan-top place-top cts-top grt-top \
         route-top final-top gds-top views-top congestion-top outline-tile outline-top pins check-floorplan \
-        check-chains early-tile early-top pictures routed-pictures test clean-flow FORCE
+        check-chains early-tile early-top pictures routed-pictures strip-picture test clean-flow FORCE
 
 all: tile top
 
@@ -132,6 +133,17 @@ pins: build/$(TILE)/synth.v build/$(TOP)/synth.v
 	python3 flow/pin_order.py --level $(TILE) --netlist build/$(TILE)/synth.v --out flow/$(TILE).pins
 	python3 flow/pin_order.py --level $(TOP) --netlist build/$(TOP)/synth.v --out flow/$(TOP).pins
 
+# DOCUMENT TABLES
+# Both tables read the layouts and views already in build/ and never start the flow, so they
+# are run after the views are built.
+.PHONY: pin-table port-table
+
+pin-table:
+	python3 scripts/pin_table.py --out doc/pin_order.rst
+
+port-table:
+	python3 scripts/port_timing_table.py --out doc/port_timing.rst
+
 # CHECKS
 check-floorplan: build/$(TILE)/place.def build/$(TOP)/place.def
 	python3 scripts/check_floorplan.py --level $(TILE) --def build/$(TILE)/place.def
@@ -180,6 +192,14 @@ build/%/place.png: build/%/place.odb
 ROUTED_RESOLUTION_$(TILE) := 0.3
 ROUTED_RESOLUTION_$(TOP) := 0.6
 routed-pictures: runs/$(TILE)_routed.png runs/$(TOP)_routed.png
+
+# The strip's picture colours the top's cells by unit.
+strip-picture: runs/$(TOP)_strip.png
+
+runs/$(TOP)_strip.png: build/$(TOP)/final.def build/$(TOP)/final.v
+	$(PYTHON_EXE) flow/strip_picture.py --def build/$(TOP)/final.def --netlist build/$(TOP)/final.v --top $(TOP) \
+	  --lef $(CELL_LEFS) build/$(TILE)/$(TILE).lef --strip-height $$(sed -n 's/^set strip_height //p' flow/$(TOP)_outline.tcl) \
+	  --out $@
 
 runs/%_routed.png: build/%/final.def
 	QT_QPA_PLATFORM=offscreen LEVEL=$* PICTURE_DEF=$< PICTURE_PNG=$@ \

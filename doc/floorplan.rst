@@ -31,7 +31,7 @@ scan flip-flops (SDFH over DFFHQN)     +545.2 um2
 SRAM ``fakeregfile_64x64``             234.1 um2
 core at 68% utilization                9,566.0 um2
 core margin                            1.08 um each side
-outline                                119.232 x 84.240 um
+outline                                115.776 x 86.400 um
 =====================================  ==================
 
 The core area is the cells with their scan flip-flops and the SRAM over the
@@ -42,10 +42,13 @@ area A, tile width w and height h = A / (w - 2.16) + 2.16, we solve
     4 w + 3 c_x + 2 e = 2.5 (s + 2 h + c_y + e)
 
 with the channels c_x = 8.64 um and c_y = 9.72 um, the edge margin
-e = 1.728 um and the planned strip height s = 20 um. The width is then rounded
-up to 1.728 um, which is a whole number of sites (0.054 um) and of M5 and M7
-pitches (0.048 and 0.064 um), so that the tile's pins fall on the top's tracks
-wherever a tile is placed. The height is rounded up to two rows (0.54 um).
+e = 1.728 um and the planned strip height s = 13.5 um, the top's strip at 62%.
+The width is then taken on a grid of 1.728 um, which is a whole number of sites
+(0.054 um) and of M5 and M7 pitches (0.048 and 0.064 um), so that the tile's
+pins fall on the top's tracks wherever a tile is placed. The height is rounded
+up to two rows (0.54 um). Of the grid widths within four steps of the
+solution, the smallest outline whose die stays within 2% of 2.5:1 is kept:
+115.776 x 86.400 um (10,003 um2, inside the goal of 10,050 um2).
 
 SRAM and keep-outs
 ~~~~~~~~~~~~~~~~~~
@@ -115,11 +118,11 @@ registers (``at_mean_arrival``), so the trees of both levels cancel but for
 their skew.
 
 The farthest top register that drives or receives a tile pin sits in the
-feeder slice under the column, at the top of the strip (y = 16.2 um). A north
-tile's pins are at y = 16.2 + 84.24 + 9.72 = 110.2 um, so a wire runs about
-94 um north on M7 over the south tile, where no repeater can stand, and up to
+feeder slice under the column, at the top of the strip (y = 14.04 um). A north
+tile's pins are at y = 14.04 + 86.4 + 9.72 = 110.2 um, so a wire runs about
+96 um north on M7 over the south tile, where no repeater can stand, and up to
 60 um east or west inside the strip, 155 um in all. With the kit's M7 figures
-(12.5 ohm and 0.147 fF per um) the unbuffered 94 um stretch alone is
+(12.5 ohm and 0.147 fF per um) the unbuffered 96 um stretch alone is
 1.2 kohm and 14 fF.
 
 ===========================================  ==========
@@ -145,7 +148,7 @@ every output                   400 ps   0        ``clk``, mean arrival
 =============================  =======  =======  ======================
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` (a repeater of the top) and outputs
-see 14 fF, the 94 um of M7 that a north tile's output drives before its first
+see 14 fF, the 96 um of M7 that a north tile's output drives before its first
 repeater. The tile's views are written from the routed tile with its
 extracted wires and propagated tree, at SS, TT and FF, each corner in a session
 of its own and without the driver, whose delay would otherwise land in every
@@ -159,7 +162,7 @@ Top
 Die
 ~~~
 
-The strip height follows from the top's synthesized area at 50% utilization
+The strip height follows from the top's synthesized area at 62% utilization
 over the strip, which is the top's own placement region. The channels hold
 only repeaters and pipeline registers. ``flow/outline.py`` writes the result
 into ``flow/rainy_dtf_outline.tcl``.
@@ -169,19 +172,18 @@ item                                        value
 ==========================================  ======================
 top cells (synthesis, 11 slots)             22,894, 3,442.4 um2
 scan flip-flops                             4,977, +362.8 um2
-strip height                                16.2 um (with the 1.08 um core margin)
+strip height                                14.04 um (with the 1.08 um core margin)
 channels between columns, between rows      8.64 um, 9.72 um
 edge margin west, east and north            1.728 um
-die                                         506.304 x 196.128 um
-ratio                                       2.58 : 1, long edge south
+die                                         492.480 x 198.288 um (97,653 um2)
+ratio                                       2.48 : 1, long edge south
 ==========================================  ======================
 
-The strip carries the whole stream east on its horizontal layers, and that
-wiring does not shrink with the top's cells. At 62% the strip came out
-13.5 um tall and its detailed route did not close (1,270 violations). At 50% it
-is 16.2 um, as tall as before the tile shrank, and it routes clean. The tile
-outline was derived with the planned 20 um strip, so the die is a little
-flatter than 2.5:1.
+The strip carries the whole stream east on its horizontal layers. At 62% it
+routes with no global-route overflow and no router violations, with its
+horizontal layers at 26% (M2), 46% (M4) and 36% (M6) of their tracks (run 30
+in the run records). Most of its wiring is local to each feeder slice, and
+only 44 nets run further than 100 um along it.
 
 Tiles
 ~~~~~
@@ -191,7 +193,7 @@ above them, as the top's RTL assumes: each column's two feeder slices lie under
 their tiles, and the result bus runs east through the columns in jet order.
 Tiles are never mirrored, so every north tile's pins face the middle channel.
 The tile at column x and row y has its origin at
-(1.728 + x (119.232 + 8.64), 16.2 + y (84.24 + 9.72)) um.
+(1.728 + x (115.776 + 8.64), 14.04 + y (86.4 + 9.72)) um.
 
 - Rows are cut 0.54 um around each tile.
 - Soft placement blockages cover the channels and the north margin, so that the
@@ -281,19 +283,19 @@ corners (SS and FF) are repaired for setup and hold.
 =========================  ======  ==============  ==============
 sinks                      corner  mean (ps)       spread (ps)
 =========================  ======  ==============  ==============
-tile registers             SS      251.6           21.8
-tile registers             FF      146.6           18.0
-top registers, ``clk``     SS      430.8           23.7
-top registers, ``clk``     FF      260.2           15.8
-tile pins, at the top      SS      191.7           7.2
-tile pins, at the top      FF      119.3           6.3
-top registers, ring_clk    SS      188.5           8.2
+tile registers             SS      245.8           15.9
+tile registers             FF      144.3           14.9
+top registers, ``clk``     SS      428.3           42.1
+top registers, ``clk``     FF      254.9           36.4
+tile pins, at the top      SS      200.2           30.0
+tile pins, at the top      FF      122.0           17.1
+top registers, ring_clk    SS      195.9           7.4
 =========================  ======  ==============  ==============
 
 A pin's latency is taken midway between its early and late arrival, and the
 spread is that of all sinks of the clock. With the views' insertion delay the
-tiles' flip-flops are clocked 12.5 ps (SS) and 5.7 ps (FF) after the mean of
-the top's registers. ``flow/report_clock.tcl`` writes these figures for every
+tiles' flip-flops are clocked 17.7 ps (SS) and 11.4 ps (FF) after the mean of
+the top's registers (runs 29 and 31). ``flow/report_clock.tcl`` writes these figures for every
 stage into ``build/LEVEL/reports/STAGE_clock.txt``.
 
 Routing

@@ -311,21 +311,57 @@ synthesis at SLOTS = 11. In short:
 ==========================  ================================================
 item                        value
 ==========================  ================================================
-tile outline                119.232 x 84.240 um, SRAM in its south-east
+tile outline                115.776 x 86.400 um, SRAM in its south-east
                             corner, pins on the south edge
-die                         506.304 x 196.128 um (99,300 um2), 2.58 : 1,
+die                         492.480 x 198.288 um (97,653 um2), 2.48 : 1,
                             long edge south
 tiles                       two rows of four, unmirrored, channels of
                             8.64 um between columns and 9.72 um between rows
-top's own logic             a strip of 16.2 um along the south edge
+top's own logic             a strip of 14.04 um along the south edge
 layers                      tiles M1 to M6, top signals to M7, supply mesh on
                             M8 and M9
 ==========================  ================================================
 
-The tiles start at 68% utilization. The top's strip was sized at 50% of its
-own region rather than 62%, because the strip carries the whole stream east
-and did not route at 62% (13.5 um tall). The IR-drop limit of 2.5% is shared
-as 1.0% in the tile and 1.5% at the top.
+The tiles start at 68% utilization and the top's strip at 62% of its own
+region. The tile's aspect is chosen so that two rows of four, the channels and
+the strip give the die a ratio within 2% of 2.5 : 1. The IR-drop limit of 2.5%
+is shared as 1.0% in the tile and 1.5% at the top.
+
+Power
+-----
+
+Power is measured on the routed netlists with their extracted parasitics, at
+the typical corner (TT, 0.7 V, 25 C), from the activity of the main testbench.
+The three loads are defined as follows.
+
+=========  ===================================================================
+load       stream
+=========  ===================================================================
+full       one event of eight 16-constituent jets every 630 cycles
+partial    one event of two 8-constituent jets and six empty jets every 630
+           cycles
+idle       no events, with ``clk`` and ``ring_clk`` running
+=========  ===================================================================
+
+Each load is sent at the same pace from the same cycle after reset and
+configuration. Two periods of 630 cycles pass before the window opens, so the
+window holds no start-up, and the run ends with the window, so it holds no
+drain. The window covers six periods (3,780 cycles) in every load. The
+testbench counts the events, jets and constituents that start inside the
+window, and the power check fails when a count or the window's length differs
+from what the load's name says.
+
+Partial load must stay at or below 35% of full load and idle at or below 15%,
+both for the standard cells alone. The SRAMs are reported apart, and their
+figures rest on a typical-only model, so they are estimates. The check also
+breaks the standard-cell power down by unit and into clock tree, registers,
+logic and leakage. A combinational cell counts to the unit of the registers its
+output reaches first, and a clock buffer to the unit of the gates and registers
+it drives.
+
+A tile clocks its core only while it has a jet to work on. Once its result is
+ready it stops the core clock, and the registered acknowledge opens the clock
+gate for the one edge that clears ``res_valid``.
 
 Timing exceptions
 -----------------
@@ -358,4 +394,6 @@ RTL freeze
 
 The RTL was frozen at commit b715ae5. A later change to rtl/ needs a reason
 from a report, a review or a failing test, and the run record that follows it
-names that reason.
+names that reason. One change has been made since: the tile's root clock gate
+no longer stays open while a result waits for its acknowledge (design review
+item L1, run record Power at the specified loads).

@@ -40,4 +40,9 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 24   dtf_tile   sign-off      +21.5     0         +9.0       0         0      6,787       signoff-dtf_tile.rst
 25   dtf_tile   sign-off      +21.5     0         +9.0       0         0      6,787       signoff-dtf_tile.rst
 26   rainy_dtf  sign-off      +5.9      0         +10.3      0         0      5,448       signoff-rainy_dtf.rst
+27   both       power         --        --        --         --        --     --          11-power-loads.rst
+28   both       power         --        --        --         --        --     --          11-power-loads.rst
+29   dtf_tile   final         +18.4     0         +9.6       0         0      7,070       12-outline-and-strip.rst
+30   rainy_dtf  global route  +11.7     0         +3.5       0         --     --          12-outline-and-strip.rst
+31   rainy_dtf  final         +12.6     0         +8.2       0         0      85,455      12-outline-and-strip.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
