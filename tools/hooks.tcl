@@ -36,3 +36,8 @@ proc hook_route_violations {report} {
 proc hook_extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# TIMER
+# Gate inputs that switch together are timed one at a time, as OpenSTA times them at sign-off.
+# The default slowed some chains by up to 22 ps an arc, more of them under case analysis.
+set_joint_inputs 0
