@@ -67,8 +67,7 @@ check-gating-vt:
 	python3 scripts/gating_and_vt_check.py --tile $(call check_netlist,$(TILE)) --top $(call check_netlist,$(TOP))
 
 # FLAT TIMING
-# OpenSTA times the flat macro. With scan_en held at 0 by case analysis, the place-and-route
-# timer read one tile path 118 ps slower than OpenSTA did, and than it did itself without it.
+# OpenSTA, the timer that sign-off uses, times the flat macro.
 FLAT_TIMER := sta -threads $(CHECK_THREADS) -no_splash -exit
 
 check-flat-timing: $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
