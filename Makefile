@@ -213,9 +213,12 @@ test:
 # the tile first because the top's run needs the tile's verdict.
 views: views-tile views-top
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv once a change has moved the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: all
-	signoff run signoff/$(TILE).toml -j $(THREADS)
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
 
 clean-flow:
