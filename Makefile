@@ -211,7 +211,21 @@ test:
 # HAND-OFF AND SIGN-OFF
 # A whole sign-off run empties its own folder, so the two levels run one after the other,
 # the tile first because the top's run needs the tile's verdict.
-views: views-tile views-top
+views: views-tile views-top mode-sdcs
+
+# Each mode's constraints, written back from the routed level with the budgets' reference
+# resolved, one session a mode.
+MODES := func shift
+MODE_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),build/$(level)/$(level)_$(mode).sdc))
+.PHONY: mode-sdcs
+mode-sdcs: $(MODE_SDCS)
+
+define mode_sdc
+build/$(1)/$(1)_$(2).sdc: export MODE := $(2)
+build/$(1)/$(1)_$(2).sdc: build/$(1)/final.odb build/$(1)/final.spef constraints/$(1).$(2).sdc flow/mode_sdc.tcl
+	$$(call pnr,$(1),flow/mode_sdc.tcl,sdc_$(2),SS)
+endef
+$(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level),$(mode)))))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv once a change has moved the figures.
 SIGNOFF_FLAGS ?=

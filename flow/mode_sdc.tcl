@@ -1,0 +1,11 @@
+source flow/setup.tcl
+read_db build/$level/final.odb
+read_spef build/$level/final.spef
+
+# The budgets count from the registers' mean clock arrival on the routed tree. Writing the
+# mode's constraints back out resolves that reference into plain commands.
+set ::clock_tree_built 1
+set mode $::env(MODE)
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp build/$level/${level}_$mode.sdc
