@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began. Each
 finding below came with a concrete failing case. The fixes are part of the
 specification, and each row names the test or run that covers it. Rows R1 to
-R11 come from the first review of the plan, rows C1 to C3 from a second one.
+R11 come from the first review of the plan, rows C1 to C3 from a second one,
+and rows L1 to L7 from a review of the closed layouts against the limits that
+joined at the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,73 @@ R11 come from the first review of the plan, rows C1 to C3 from a second one.
        and ``out_drop`` is raised.
      - bench runs ``close_events`` (on each of the eight tiles) and
        ``framing``
+   * - L1
+     - Full load was taken from back-to-back events, one every 274 cycles,
+       and partial load from one every 630. At one event every 630 cycles
+       partial load measured 52.0% of full load, and tiles with an empty jet
+       drew 1.70 mW each, because a tile kept its core clocked until the
+       collector took its result.
+     - high
+     - All three loads are paced at 630 cycles over equal windows, and the
+       power check fails on unequal windows or a wrong load. A tile stops its
+       core clock while its result waits, and the registered acknowledge opens
+       the gate for the edge that clears ``res_valid`` (the one RTL change
+       after the freeze).
+     - runs 27 and 28 (partial 27.6%, idle 10.7% of full load), ``make
+       checks``
+   * - L2
+     - The strip at 50% of its region made the die 99,300 um2, above the goal
+       of 98,000 um2. The route at 62% that set it there (run 16) failed for
+       a constraint fault, not for the strip.
+     - high
+     - The strip is sized at 62% (14.04 um) and routes with no overflow and
+       no router violations: die 97,653 um2.
+     - runs 30, 31 and 34, top sign-off goals
+   * - L3
+     - The tile's aspect came from a planned 20 um strip, so the die was
+       2.58:1 with a shorter strip.
+     - medium
+     - ``flow/outline.py`` derives the aspect from the 62% strip and keeps
+       the die within 2% of 2.5:1. Tile 115.776 x 86.400 um, die 2.48:1.
+     - run 29, ``make check-floorplan``
+   * - L4
+     - No vector placed exact or near ties of (de, dm) in slots 7 to 10, so
+       three mutants of the nearest-neighbour comparisons survived.
+     - medium
+     - Model-generated jets of 11 to 16 constituents with such ties on both
+       sides of the index order, in the new bench run ``ties``. It kills the
+       mutant of slot 7's held-order flag. The other two (slot 10's tree key
+       bit, slot 9's offered flag) were traced and changed no result word in
+       any run or in 60,000 tie-heavy jets of a register-level emulation.
+     - bench run ``ties``, tile sign-off mutants (control 80%)
+   * - L5
+     - The synthesized tile stalled at its first jet in Verilator with the
+       kit's cell models, while the project's simulator ran it.
+     - medium
+     - No race in the design. Verilator evaluates a flip-flop that drives a
+       clock gate's enable ahead of the other flip-flops of the same edge
+       (tools notes, Gate-level runs in Verilator). With nonblocking
+       flip-flop models every bench run passes on both tile netlists there.
+       Recorded as a fault of that simulator.
+     - ``tests/cases/gate_race_tb.sv`` (15 mismatches in Verilator, none in
+       the project's simulator)
+   * - L6
+     - With ``scan_en`` held by case analysis, the layout timer read one tile
+       path 118 ps slower than OpenSTA, so the flow's repair and sign-off
+       timed different delays.
+     - low
+     - The timer's model of gate inputs that switch together, which OpenSTA
+       lacks, caused it (tools notes, Timing against sign-off). The flow turns
+       it off, and both timers agree within 1.6 ps at every register of the
+       tile. The flow keeps ``scan_en`` free, which gives functional paths the
+       same slack as case analysis and keeps the shift paths timed.
+     - flat timing in ``make checks``, sign-off slack of both levels
+   * - L7
+     - The README set the IR-drop sum for VDD (0.95%) beside the tile's worst
+       rail (0.197%) and the top's VDD (0.80%), so the parts did not add up
+       to the sum.
+     - low
+     - The sum is formed per rail from the worst drop at any cell pin in each
+       level's own analysis, and the README gives each rail's sum with its two
+       parts, all from one run.
+     - ``make checks`` (static IR drop)
