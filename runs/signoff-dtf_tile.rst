@@ -53,3 +53,37 @@ The IR-drop limit of the tile is 1.0% of the supply.
 Power and timing through the SRAM rest on its typical-only model and are
 estimates. Equivalence, crossings, coverage (lines and branches at least 90%)
 and gate simulation from random and all-ones starts passed in both runs.
+
+Runs 32, 34 and 35: the closed tile
+-----------------------------------
+
+Run 32 was made in the working tree on the tile with its core clock stopped
+while a result waits (run 28) and its new outline (run 29). It failed only the
+record, because the power figure of the workload run moved by more than 2%.
+Run 34 is ``make signoff`` with ``--record`` on a clean checkout of c3325b8,
+and run 35 the release run on the same layout:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 771 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dtf_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+============================  ==========  ==========  ==========
+figure                        run 32      run 34      run 35
+============================  ==========  ==========  ==========
+checks passed                 28          27          28
+setup slack at SS (ps)        +24.1       +22.0       +22.0
+hold slack (ps)               +9.5        +8.9        +8.9
+synthesized cells             38,007      38,007      38,007
+die area (um2)                10,003      10,003      10,003
+mutants caught, all           27 of 30    27 of 30    27 of 30
+mutants caught, control       16 of 20    16 of 20    16 of 20
+lines, branches covered       99.7, 98.5  99.7, 98.5  99.7, 98.5
+power on the workload (mW)    5.94        5.97        5.97
+IR drop, VDD and VSS (%)      0.20, 0.20  0.16, 0.23  0.16, 0.23
+DRC, LVS                      pass        pass        pass
+============================  ==========  ==========  ==========
+
+``lock`` has nothing to compare in a clone that has no locked limits beside
+it. It passed in run 32, in the working tree.
