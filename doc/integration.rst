@@ -1,9 +1,26 @@
-Integration notes
-=================
+Rainy-DTF integration notes
+===========================
 
-Rainy-DTF is delivered as one hard macro, ``rainy_dtf``, built from eight
-hardened ``dtf_tile`` blocks and the top's own logic. These notes give what a
-chip integrator needs beyond the ports and registers of the interface document.
+Rainy-DTF is delivered as one hard macro, ``rainy_dtf``, which holds eight
+hardened ``dtf_tile`` blocks over a strip of the top's own logic along its
+south edge. These notes give what the chip needs to place, power, clock, reset,
+configure and test the macro. Ports and registers are in the Rainy-DTF
+interface, and the behaviour behind them is in the Rainy-DTF specification.
+
+Figures that change whenever the layout is rebuilt are kept in two generated
+documents rather than in these notes:
+
+- Rainy-DTF pin order (``doc/pin_order.rst``, ``make pin-table``) gives the
+  outline of each level, its supply straps and every signal pin with its
+  position and layer.
+- Rainy-DTF port timing (``doc/port_timing.rst``, ``make port-table``) gives
+  the clock insertion delay of both clocks at SS and FF, and the setup, hold
+  and clock to output of the stream and the results beside their budgets.
+
+Both name the DEF or Liberty files they were read from by their SHA-256.
+Sign-off's report (``build/signoff/LEVEL/report.json``) lists the SHA-256 of
+every file that it read, so a table can be matched to the sign-off run of the
+same layout.
 
 Views
 -----
@@ -14,78 +31,240 @@ written to the build folder and are not kept in the repository.
 =====================================  ========================================
 view                                   file
 =====================================  ========================================
-macro layout                           ``build/rainy_dtf/final.gds``
-macro abstract                         ``build/rainy_dtf/rainy_dtf.lef``
-macro timing at SS, TT and FF          ``build/rainy_dtf/rainy_dtf_{ss,tt,ff}.lib``
-macro netlist and parasitics           ``build/rainy_dtf/final.v``,
+layout                                 ``build/rainy_dtf/final.gds``
+abstract                               ``build/rainy_dtf/rainy_dtf.lef``
+timing at SS, TT and FF                ``build/rainy_dtf/rainy_dtf_{ss,tt,ff}.lib``
+netlist and parasitics                 ``build/rainy_dtf/final.v``,
                                        ``build/rainy_dtf/final.spef``
-macro constraints                      ``build/rainy_dtf/final.sdc``
-tile layout, abstract and timing       ``build/dtf_tile/final.gds``,
-                                       ``build/dtf_tile/dtf_tile.lef``,
-                                       ``build/dtf_tile/dtf_tile_{ss,tt,ff}.lib``
-pin order                              ``flow/rainy_dtf.pins``,
-                                       ``flow/dtf_tile.pins``
+constraints of each mode               ``build/rainy_dtf/rainy_dtf_{func,shift}.sdc``
+pin order                              ``flow/rainy_dtf.pins``
 =====================================  ========================================
+
+The tile's views have the same names under ``build/dtf_tile/``. Each Liberty
+view is written from the routed level with its extracted parasitics and
+propagated clocks, in a session of its own corner. The kit has a single set of
+extraction rules, so one SPEF serves SS, TT and FF. The constraints of each
+mode are the sign-off modes' own, written back from the routed level, so that
+the budgets' reference to the registers' mean clock arrival stands as a plain
+``-reference_pin``.
 
 The macro's GDS contains the tiles' layout. The SRAM ``fakeregfile_64x64`` is
 a black box in every view, and its timing rests on a typical-only model, so
-every timing and power figure that involves it is an estimate.
+every timing and power figure that passes through it is an estimate.
 
 Placement
 ---------
 
-- The macro is 506.304 x 196.128 um and must be placed unmirrored with its long
-  edge south. Every pin is on the south edge on M5.
-- The macro uses M1 to M7 for signals and M8 and M9 for its supply mesh. The
-  chip's grid connects to the M9 straps.
-- The pin order follows the upstream jet builder and the downstream
-  serializer: inputs west of outputs, lane-major and LSB first from west to
-  east. The order is recorded in ``flow/rainy_dtf.pins``.
+- The macro is placed in orientation N (R0), long edge south. It is the only
+  orientation that has been built and checked, and the tiles inside it are
+  placed the same way.
+- Every signal pin is on the south edge on M5, which runs north to south, so
+  the chip reaches the pins from the south. Inputs lie west of outputs.
+- The abstract closes M1 to M9 and the threshold-voltage layers over the whole
+  outline. Chip cells and wires must stay out of it.
+- The macro's own rows end 1.08 um inside the outline, and the abstract carries
+  no halo. Inside the macro the tiles are placed with rows cut 0.54 um around
+  them and no other keep-out (``flow/floorplan_top.tcl``). We suggest the same
+  halo around the macro. A halo at the chip has not been checked.
+- The pin shapes lie inside the M5 obstruction at the edge. The top reaches the
+  tiles' pins through the same kind of abstract, and its routing passed DRC and
+  LVS in sign-off run 34.
 
-Clocks and resets
------------------
+Supply
+------
 
-- ``clk`` runs at 1.403 GHz in function and 100 MHz in scan shift. Its
-  insertion delay inside the macro is reported with each run (about 430 ps to
-  the top's registers at SS).
-- ``ring_clk`` runs at 50 MHz, asynchronous to ``clk``, and at 100 MHz in scan
-  shift.
-- Both resets are synchronized inside. ``rst_n`` must be low for at least 4
-  cycles of ``clk`` and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``.
-  After ``rst_n`` rises the macro refuses events until the configuration has
-  been copied again, which needs ``ring_clk`` running.
+``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide at a pitch of 21.6 um,
+that run nearly the whole height of the macro. Each ``VDD`` strap lies 2.6 um
+east of a ``VSS`` strap (``flow/rainy_dtf_settings.tcl`` and the abstract of
+run 34). The number of straps and their extent are listed in the pin order. M9
+is closed between the straps, so the chip's grid must reach them from above
+through V9.
+
+Inside the macro the supply runs as follows.
+
+=======  ==================================================================
+layer    use
+=======  ==================================================================
+M1, M2   rails along the rows
+M5, M6   straps of the top, and the tiles' own straps (their supply pins on M6)
+M7       straps over the strip and over each tile, joining the tiles' M6 pins
+M8, M9   mesh over the whole die, the macro's supply pins on M9
+=======  ==================================================================
+
+Routing layers
+--------------
+
+=======  ==================================  =====================================
+layer    inside the macro                    over the macro, for the chip
+=======  ==================================  =====================================
+M1       rails                               closed
+M2, M3   signals                             closed
+M4       signals and clocks                  closed
+M5       signals, clocks, straps, pins       closed
+M6       signals, clocks, straps             closed
+M7       top's signals and clocks, straps    closed
+M8, M9   supply mesh only                    closed, supply reached through V9
+Pad      not used                            free
+=======  ==================================  =====================================
+
+The tiles route on M2 to M6, and the top crosses them on M7 alone. M8 and M9
+carry no signal in the macro, so an abstract that opened their tracks between
+the straps could let chip signals cross it. This has not been tried.
 
 Port timing
 -----------
 
-==============================  ==============  ==============================
-ports                           budget          reference
-==============================  ==============  ==============================
-``in_*``                        290 ps input    ``clk``, mean clock arrival at
-                                delay           the macro's registers
-``out_*``                       320 ps output   ``clk``, as above
-                                delay
-``ring_in``, ``ring_shift``,    10 ns           ``ring_clk``
-``ring_update``, ``ring_out``
-``scan_*`` (shift mode)         see the shift   ``clk`` at 100 MHz
-                                constraints
-==============================  ==============  ==============================
+Every budget is counted from the mean clock arrival at the macro's own
+registers, not from the clock pin. The chip's clock tree should therefore take
+the ``clk`` pin as a sink with the insertion delay of the views, so that the
+registers that drive the stream and take the results are clocked with the
+macro's own registers. The constraints drive every input with
+``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
 
-The constraints of each mode are in ``constraints/rainy_dtf.func.sdc`` and
-``constraints/rainy_dtf.shift.sdc``.
+==================================  ============  ============  ===========
+ports                               input delay   output delay  clock
+==================================  ============  ============  ===========
+``in_*``                            290 ps                      ``clk``
+``out_*``                                         320 ps        ``clk``
+``ring_in``, ``ring_shift``,        10 ns         10 ns         ``ring_clk``
+``ring_update``, ``ring_out``
+``scan_en``, ``scan_in[18:0]``,     290 ps        320 ps        ``clk``
+``scan_out[18:0]``
+``scan_in[19]``, ``scan_out[19]``   10 ns         10 ns         ``ring_clk``
+==================================  ============  ============  ===========
+
+The minimum delay of every port is 0. In functional mode ``scan_en`` is held
+low by case analysis, and the paths from ``scan_in`` and to ``scan_out``, which
+carry nothing, get four core cycles for setup. In shift mode the stream, the
+results and the core scan ports keep the same budgets, and the ring ports with
+``scan_in[19]`` and ``scan_out[19]`` get 5 ns, half the shift period. The
+constraints are ``constraints/rainy_dtf.func.sdc``,
+``constraints/rainy_dtf.shift.sdc`` and ``constraints/rainy_dtf.ports.sdc``.
+
+The port timing tables read setup, hold and clock to output from the views
+and give the margin left in each budget at SS and FF.
+
+Clocks
+------
+
+- ``clk`` runs at 1.403 GHz (712.7 ps) in function.
+- ``ring_clk`` runs at 50 MHz in function, asynchronous to ``clk``. The chip
+  must treat the two clocks as asynchronous.
+  The macro handles every crossing between them itself (Rainy-DTF
+  specification, Timing exceptions).
+- The insertion delay of both clocks at SS and FF is given in the port timing
+  tables, as the views state it, with the least period of the views.
+
+Resets
+------
+
+Both resets are active low and pass a two-stage synchronizer of their own
+clock, so they may be driven without regard to their clock. Inside the macro
+they are timed only to the first stage of their synchronizer, within one core
+period (``rst_n``) and 10 ns (``ring_rst_n``).
+
+The core takes its configuration from the ring after ``rst_n`` rises and
+refuses events until that copy has reached every tile, so the ring should be
+running and out of reset by then. At power-up we use this order:
+
+#. Start ``clk`` and ``ring_clk`` and hold both resets low, ``rst_n`` for at
+   least 4 cycles of ``clk`` and ``ring_rst_n`` for at least 4 cycles of
+   ``ring_clk``.
+#. Release ``ring_rst_n``. The ring ignores ``ring_shift`` and
+   ``ring_update`` for two cycles of ``ring_clk`` and acts from the third.
+#. Release ``rst_n``. Events whose ``in_first`` arrives within 32 cycles are
+   refused with ``out_drop``. From 256 cycles on, events are accepted under the
+   usual rule, with the ring's defaults as configuration.
+#. Shift the configuration into the ring and commit it. The commit reaches the
+   tiles within 8 ring cycles and 24 core cycles.
+
+A core reset alone keeps the ring's value, and a ring reset alone leaves the
+core and the tiles with the configuration they hold. The Rainy-DTF
+specification (Resets) gives the cycle at which each reset takes effect.
+
+Configuration ring
+------------------
+
+The ring is a 160-bit shift register on ``ring_clk`` that holds the eight
+configuration registers. Blocks are chained from ``ring_out`` to the next
+block's ``ring_in``. With ``ring_shift`` high the ring shifts one place
+towards bit 0 on each rising edge, and ``ring_update`` commits the value held
+before that edge. ``ring_out`` passes the old value on to the next block while
+a new one is shifted in. The Rainy-DTF interface (Ring protocol) gives the
+register map and the timing of a commit.
 
 Scan
 ----
 
-There are 20 chains. Chains 0 to 15 run through the tiles (chains 2k and 2k+1
-through tile k), chains 16 to 18 through the top's core logic and chain 19
-through the ring domain. The ASAP7 scan flip-flop has an inverting output, so
-a chain inverts when it holds an odd number of flip-flops and inverters. Each
-chain's length and parity are printed by ``make check-scan``.
+The macro has 20 chains. Chains 2k and 2k+1 run through tile k, chains 16 to
+18 through the top's core logic, and chain 19 through the ring. No chain mixes
+clocks. The ASAP7 scan flip-flop ``SDFH`` has only an inverting output, so a
+chain inverts its data when it holds an odd number of flip-flops. The lengths
+below come from ``make check-scan`` on the layouts signed off in run 34. ``make check-scan`` traces and shifts every chain and prints
+whether it inverts.
 
-Power
------
+==========================  ==============  ==============  ===========
+chains                      clock           flip-flops      inverting
+==========================  ==============  ==============  ===========
+0, 2, 4, ... 14             ``clk``         3,739           yes
+1, 3, 5, ... 15             ``clk``         3,740           no
+16, 17                      ``clk``         1,495           yes
+18                          ``clk``         1,496           no
+19                          ``ring_clk``    491             yes
+==========================  ==============  ==============  ===========
 
-Power at full, partial and idle load is reported by ``make check-power`` from
-the testbench's activity on the routed netlists. The figures and the run that
-made them are in the README's status table.
+The top adds no flip-flop and no inversion to a tile's chain, only buffers.
+Both clocks shift at 100 MHz, each chain on its own clock.
+
+==========  ==============================================================
+mode        ports
+==========  ==============================================================
+function    ``scan_en`` held low. ``scan_in`` is not read and ``scan_out``
+            carries no information.
+shift       ``scan_en`` held high, which also opens every clock gate. Every
+            other input is free. ``make check-scan`` shifts the chains with
+            all of them at 0, resets included.
+==========  ==============================================================
+
+Layout checks
+-------------
+
+Sign-off run 34, on a clean checkout of c3325b8, passed DRC and LVS on the GDS
+of both levels, and the release runs 35 and 36 passed them again on the same
+layouts.
+
+===========  ===========================================  ===========================================
+check        tile                                         macro
+===========  ===========================================  ===========================================
+DRC          0 violations of 258 rules, deck run on 36    0 violations of 258 rules, deck run on 200
+             of 108 windows                               of 1,000 windows
+LVS          0 shorts, 0 of 47,441 nets open, 153 ports   0 shorts, 0 of 38,617 nets open, 251 ports
+             labelled                                     labelled, tile traced to its pins
+antenna      not run, the kit has no antenna rules        not run, the kit has no antenna rules
+===========  ===========================================  ===========================================
+
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The DRC deck ran on a sample of windows, not on the whole die.
+- Markers of the deck's stock rules, which the kit's own blocks break too, are
+  reported and not judged (16,065 in 11 rules in the tile, 127,759 in 15 rules
+  in the macro).
+- The SRAM has no layout in the kit and is an empty cell in the GDS. Sign-off
+  took it as its LEF pins. Its layout must be merged at the chip, and DRC and
+  LVS run again there.
+
+Known weaknesses
+----------------
+
+- Seven mutants of the tile and four of the top survive (run 34). Each was
+  traced; the list with the reason for each is in the README.
+- The bench checks the merge-interval field of the result word only against
+  its upper bound of 32 cycles, because the specification states no lower
+  bound, so a mutant that reports 1 cycle survives.
+- The input unit's refusal flag has no reset, so an event in the first cycle
+  after ``rst_n`` rises still raises ``out_drop``.
+- Verilator 5.046 runs the kit's flip-flop models out of order where a
+  flip-flop drives a clock gate's enable, so a gate-level run of the tile
+  stalls in it. The design is not at fault (tools notes).
+- Timing and power through the SRAM rest on its typical-only model and are
+  estimates.

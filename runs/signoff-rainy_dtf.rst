@@ -64,3 +64,45 @@ views, not flat. The project's flat timing of the top with all eight tiles
 power through the SRAM rest on its typical-only model and are estimates. The
 IR-drop limit at the top is 1.5% of the supply, and tile and top together
 reached 0.95% on VDD against 2.5%.
+
+Runs 33, 34 and 36: the top at 62%
+----------------------------------
+
+Run 33 was made in the working tree on the top with its strip at 62% (runs 30
+and 31). It failed only ``levels``, because the tile's run 32 had failed its
+record. Hold was +4.4 ps at FF on ``in_data[35]`` into the input register. Run
+34 is ``make signoff`` with ``--record`` on a clean checkout of c3325b8, whose
+flow times gate inputs as sign-off does (design review item L6), and run 36
+the release run on the same layout:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1726 s
+  PASS  mutants      2 of 2 items passed, 1753 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rainy_dtf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+============================  ==============  ==============  ==============
+figure                        run 33          run 34          run 36
+============================  ==============  ==============  ==============
+checks passed                 28              28              29
+setup slack at SS (ps)        +19.6           +16.8           +16.8
+hold slack (ps)               +4.4            +8.3            +8.3
+top's own cells               22,965          22,965          22,965
+die area (um2)                97,653          97,653          97,653
+mutants caught, all           27 of 30        27 of 30        27 of 30
+mutants caught, control       19 of 20        19 of 20        19 of 20
+lines, branches covered       99.8, 98.9      99.8, 98.9      99.8, 98.9
+power on the workload (mW)    50.4            50.9            50.9
+IR drop, VDD and VSS (%)      0.49, 0.52      0.49, 0.52      0.49, 0.52
+DRC, LVS                      pass            pass            pass
+============================  ==============  ==============  ==============
+
+The worst setup path of run 34 runs from a tile's ``res_valid`` through the
+collector's grant into its link register (``u_tile_3/res_valid`` to
+``u_collector.g_link[1].data_q[4]``), the same path that flat timing finds
+worst inside the tile as well.
+The project's flat timing of the top with all eight tiles (``make checks``, run
+34) gave setup +12.3 ps at SS and hold +8.1 ps at FF. Tile and top together
+reached 0.65% on VDD and 0.75% on VSS against 2.5%.

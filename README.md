@@ -10,65 +10,85 @@ own logic along the south edge.
 
 ![routed macro](runs/rainy_dtf_routed.png)
 
-Both levels pass their whole sign-off runs: the tile `dtf_tile` (SIGNOFF PASS,
-run 25) and the top `rainy_dtf` with its eight tiles (SIGNOFF PASS, run 26),
-and the project's own checks pass on the same layouts. A single `make signoff`
-from a clean checkout has not been run yet. The RTL was frozen at commit
-b715ae5. Nothing stands in `signoff/pending`.
+Release 1.0 is commit c3325b8. On a clean checkout of it, `make signoff`
+rebuilt both levels to GDS and signed both off (run 34): the tile `dtf_tile`
+and the top `rainy_dtf` with its eight tiles each gave SIGNOFF PASS, and every
+check of the project's own passed. The release runs on the same layouts
+(`signoff run signoff/NAME.toml --release`, runs 35 and 36) gave SIGNOFF PASS
+at both levels. Later commits add run records, documents, tool notes and one
+test case, and change no source, script or setting of the build. Nothing
+stands in `signoff/pending`.
 
 ## Status
 
-Figures are from the runs named in `runs/table.rst`, on the commits named.
-Timing and power that involve the SRAM rest on its typical-only model and are
-estimates.
+Figures are from the runs named, which `runs/table.rst` lists with a record
+of each. Timing and power that involve the SRAM rest on its typical-only model
+and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 25, 49f0b1d |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 26, 0e9c7f3 |
-| core clock, tile | 712.7 ps at SS, hold at FF | setup +21.5 ps, hold +9.0 ps | run 25, 49f0b1d |
-| core clock, top | 712.7 ps at SS, hold at FF | setup +5.9 ps, hold +10.3 ps | run 26, 0e9c7f3 |
-| flat timing, top with tiles | no negative slack | setup +11.1 ps at SS, hold +8.9 ps at FF | make checks, 38750b9 |
-| tile cells | about 38,000, at most 76,000 | 38,065 at SLOTS = 11 | run 25, 49f0b1d |
-| top's own cells | about 22,000, at most 44,000 | 22,965 | run 26, 0e9c7f3 |
-| jet latency, 16 constituents | 520 cycles | 302 cycles | bench workload, 49f0b1d |
-| merge interval | 32 cycles | 26 cycles | bench workload, 49f0b1d |
-| event interval, sustained | 630 cycles | 274 cycles | bench workload, 49f0b1d |
-| idle power | at most 15% of full load | 7.2% (64.7 mW full load) | make checks, 38750b9 |
-| two 8-constituent jets an event | at most 35% of full load | 27.2% | make checks, 38750b9 |
-| flip-flops behind clock gates | at least 90% | 99.6% | make checks, 38750b9 |
-| SLVT cells | at most 35% | 13.0% | make checks, 38750b9 |
-| static IR drop, tile and top | 2.5% per rail | 0.95% (VDD), tile 0.20%, top 0.80% | make checks on runs 25 and 26 |
-| die | rectangle of about 2.5:1 | 506.3 x 196.1 um (2.58:1) | run 19 |
-| channels between tiles | at most 10 um | 8.64 and 9.72 um | run 19 |
-| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | runs 25 and 26 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 75%, top 90% and 95% | runs 25 and 26 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 34 and 35 (release), c3325b8 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 34 and 36 (release), c3325b8 |
+| core clock, tile | 712.7 ps at SS, hold at SS and FF | setup +22.0 ps, hold +8.9 ps | run 34, c3325b8 |
+| core clock, top | 712.7 ps at SS, hold at SS and FF | setup +16.8 ps, hold +8.3 ps | run 34, c3325b8 |
+| flat timing, top with tiles | no negative slack | setup +12.3 ps at SS, hold +8.1 ps at FF | run 34 (`make checks`), c3325b8 |
+| tile cells | about 38,000 | 38,007 at SLOTS = 11 | run 34, c3325b8 |
+| top's own cells | about 22,000 | 22,965 | run 34, c3325b8 |
+| jet latency, 16 constituents | 520 cycles | 302 cycles | run 34 (bench `workload`), c3325b8 |
+| merge interval | 32 cycles | 26 cycles | run 34 (bench `workload`), c3325b8 |
+| event interval, sustained | 630 cycles | 274 cycles | run 34 (bench `workload`), c3325b8 |
+| idle power | at most 15% of full load | 10.2% of 35.06 mW | run 34 (`make checks`), c3325b8 |
+| two 8-constituent jets an event | at most 35% of full load | 27.3% | run 34 (`make checks`), c3325b8 |
+| flip-flops behind clock gates | at least 90% | 99.6% | run 34 (`make checks`), c3325b8 |
+| SLVT cells | at most 35% | 11.7% | run 34 (`make checks`), c3325b8 |
+| static IR drop, tile and top | 2.5% per rail | VDD 0.65% (tile 0.16% + top 0.49%), VSS 0.75% (tile 0.23% + top 0.52%) | run 34 (`make checks`), c3325b8 |
+| die | at most 98,000 um2, about 2.5:1, long edge south | 492.480 x 198.288 um, 97,653 um2, 2.48:1 | run 34, c3325b8 |
+| tile | at most 10,050 um2, 68% at the start | 115.776 x 86.400 um, 10,003 um2, 68% | run 34, c3325b8 |
+| top's strip | 62% at the start | 14.04 um at 62% | run 34, c3325b8 |
+| channels between tiles | at most 10 um | 8.64 and 9.72 um | run 34, c3325b8 |
+| pins | south edge, inputs west of outputs, recorded order | as recorded in `doc/pin_order.rst` | `make check-floorplan`, c3325b8 |
+| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 34, c3325b8 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 80%, top 90% and 95% | run 34, c3325b8 |
 
-The run table is `runs/table.rst`, with a record of each run that decided
-something.
+Full, partial and idle load are defined in the specification (Power): one
+event every 630 cycles of eight 16-constituent jets, of two 8-constituent jets
+and six empty ones, and of none. `doc/power.rst` breaks each down by unit.
 
-## Known weaknesses
+## Open items and known weaknesses
 
-- Three mutants of the tile's nearest-neighbour comparisons survive (run 25).
-  They change results only when distances tie or nearly tie in slots 7 to 10,
-  and no vector places ties there yet.
-- Four mutants of the top survive (run 26). Each was traced and changes no
+- Seven mutants of the tile survive (run 34), each traced in a simulation with
+  the mutant applied by hand:
+  - mutant 102 corrupts the merge-interval field of the result word
+    (`res_data[59:54]` reads 1 instead of 26 on every jet with two or more
+    merges). The bench checks that field only against its upper bound of 32
+    cycles, because the specification states no lower bound. A lower bound of
+    22 cycles for jets of four or more constituents, which the merge unit's
+    21-cycle division sets, would catch it. This is open.
+  - mutants 5 and 105 (slot 10's tree key bit, slot 9's offered flag) changed
+    no result word in any bench run or in 60,000 tie-heavy jets of a
+    register-level emulation. The third nearest-neighbour mutant, in slot 7,
+    is now caught by the bench run `ties`.
+  - mutants 21 and 110 keep a divider's `running` flag set, which never brings
+    its count to the finishing value without a start. Mutant 27 drops a bit of
+    the phi divider's range test that no operand reaches (at most 67,072,002,
+    below 2^26). Mutant 99 leaves the min tree's first stage unclocked during
+    reset, and every reader samples it only after a start.
+- Four mutants of the top survive (run 34). Each was traced and changes no
   port: a q register's reset-time gate enable, an unreachable saturation
   threshold of the phi divider, an extra rebuild pass that only costs power,
   and a one-cycle later hand-over of an empty jet.
-- The bench holds merge_interval to at most 32 cycles, with no lower bound,
-  because the specification states none.
 - The input unit's refusal flag has no reset, so that an event in the first
-  cycle after ``rst_n`` rises still raises ``out_drop``. The four-state run
-  shows no unknown control output after reset.
-- The synthesized tile netlist stalls at its first jet in Verilator with the
-  kit's renamed cell models, while the simulator of the project and sign-off's
-  gate simulation run it correctly. The cause was not found.
-- The place-and-route tool's timer, with ``scan_en`` held by case analysis,
-  timed one tile path 118 ps slower than OpenSTA. Flat timing is therefore
-  done in OpenSTA, and the flow's reports may be pessimistic there.
-- Top and tile timing and power through the SRAM rest on its typical-only
-  model, so they are estimates.
+  cycle after `rst_n` rises still raises `out_drop`. The four-state run shows
+  no unknown control output after reset.
+- Verilator 5.046 runs the kit's flip-flop models out of order where a
+  flip-flop drives a clock gate's enable, so a gate-level tile stalls there.
+  It is a fault of that simulator, not of the design (`tools/README.rst`,
+  smallest case `tests/cases/gate_race_tb.sv`). The project runs netlists in
+  its own simulator, and sign-off builds its gate simulation from Liberty.
+- Timing and power through the SRAM rest on its typical-only model, so they
+  are estimates. The SRAM is a black box in the GDS.
+- The tile's RTL changed once after the freeze at b715ae5, to stop a tile's
+  core clock while its result waits (design review item L1).
 
 ## Building and testing
 
@@ -80,28 +100,30 @@ It runs the reference model's tests, sign-off's checks of the sources, the
 bench, its coverage and its mutants at both levels, the flow at full size
 through detailed routing at both levels, the floorplan and scan targets,
 sign-off's early checks of each placed level, the unit benches (`make unit`),
-and the proof that each routed netlist equals the RTL. A run on a clean clone
-took 17 minutes on this machine's 15 cores. `make all` builds both levels to
-GDS and their views, `make views` writes the hand-off views, and `make signoff`
-rebuilds everything and runs the whole sign-off and the project's own checks
-(`make checks`).
+and the proof that each routed netlist equals the RTL. `make all` builds both
+levels to GDS and their views, `make views` writes the hand-off views (GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
+mode), and `make signoff` rebuilds everything and runs the whole sign-off of
+each level and the project's own checks (`make checks`).
 
+We keep `build/` as a link to a folder outside the checkout, for example
+`ln -s /var/cache/rainy-dtf/build build`, so that a fresh clone starts empty.
 The project needs the installed `signoff` command and the tools listed with
-their versions in `tools/README.rst`. Build results go to `build/`, which is
-never committed.
+their versions in `tools/README.rst`, which also says which tool runs each
+step. Build results are never committed.
 
 ## Contents
 
 | folder | content |
 | --- | --- |
-| `doc/` | specification, interface, floorplan, integration notes, review table |
+| `doc/` | specification, interface, floorplan, integration notes, pin order, port timing, power, review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, unit benches, SRAM model |
 | `model/` | bit-exact reference model, its tests and the vector generator |
-| `tests/cases/` | vectors written by the model and the tile vector generator |
+| `tests/cases/` | vectors written by the model and the tile vector generator, and the gate-level ordering case |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | layout stages and their settings |
-| `scripts/` | the project's own checks and the regression driver |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `tools/` | tool-specific make rules and scripts |
-| `runs/` | run table, run records and layout pictures |
+| `scripts/` | the project's own checks, the document tables and the regression driver |
+| `signoff/` | sign-off configurations and locked limits |
+| `tools/` | tool-specific make rules and scripts, versions and tool notes |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
