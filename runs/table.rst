@@ -45,4 +45,10 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 29   dtf_tile   final         +18.4     0         +9.6       0         0      7,070       12-outline-and-strip.rst
 30   rainy_dtf  global route  +11.7     0         +3.5       0         --     --          12-outline-and-strip.rst
 31   rainy_dtf  final         +12.6     0         +8.2       0         0      85,455      12-outline-and-strip.rst
+32   dtf_tile   sign-off      +24.1     0         +9.5       --        0      6,799       signoff-dtf_tile.rst
+33   rainy_dtf  sign-off      +19.6     0         +4.4       --        0      5,290       signoff-rainy_dtf.rst
+34   dtf_tile   sign-off      +22.0     0         +8.9       --        0      6,832       13-signoff-closure.rst
+34   rainy_dtf  sign-off      +16.8     0         +8.3       --        0      5,227       13-signoff-closure.rst
+35   dtf_tile   release       +22.0     0         +8.9       --        0      6,832       signoff-dtf_tile.rst
+36   rainy_dtf  release       +16.8     0         +8.3       --        0      5,227       signoff-rainy_dtf.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
