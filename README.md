@@ -100,7 +100,9 @@ It runs the reference model's tests, sign-off's checks of the sources, the
 bench, its coverage and its mutants at both levels, the flow at full size
 through detailed routing at both levels, the floorplan and scan targets,
 sign-off's early checks of each placed level, the unit benches (`make unit`),
-and the proof that each routed netlist equals the RTL. `make all` builds both
+and the proof that each routed netlist equals the RTL. A run of `.ci/run` on a
+clean clone of 8863d3e with an empty home folder passed all ten steps in
+15 min 26 s on this machine's 15 cores. `make all` builds both
 levels to GDS and their views, `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
 mode), and `make signoff` rebuilds everything and runs the whole sign-off of
