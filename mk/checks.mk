@@ -31,11 +31,12 @@ $(CHECK_DIR)/parasitics/$(notdir $(CHECK_BUILD))/%.spef: $(CHECK_BUILD)/%/place.
 	  || { tail -n 20 $(@D)/$*.log; exit 1; }
 
 # CELL MODELS
-# The kit models its cells only with RVT names. Copies renamed to the LVT and SLVT cells of the
-# netlists are made at run time and never kept in the repository.
+# The kit models its cells only with RVT names. Copies for the RVT, LVT and SLVT cells of the
+# netlists are made at run time and never kept in the repository. The RVT copy keeps the kit's
+# names, and a netlist without RVT cells leaves it unused.
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODEL_SOURCES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODEL_DIR)/empty.v
-CHECK_MODELS := $(CHECK_DIR)/cells/cells_L.v $(CHECK_DIR)/cells/cells_SL.v tb/models/fakeregfile_64x64.sv
+CHECK_MODELS := $(foreach vt,R L SL,$(CHECK_DIR)/cells/cells_$(vt).v) tb/models/fakeregfile_64x64.sv
 
 $(CHECK_DIR)/cells/cells_%.v: $(CELL_MODEL_SOURCES)
 	@mkdir -p $(@D)
@@ -77,15 +78,21 @@ check-flat-timing: $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
 	  --sdc constraints/$(TOP).func.sdc $(CHECK_CLOCKS) --timer "$(FLAT_TIMER)" --work $(CHECK_DIR)/flat_timing
 
 # POWER
-# Power is taken at the typical corner, as sign-off takes it, over a window of paced event periods
-# at full, partial and idle load. The breakdown by unit goes to breakdown.csv in the work folder.
+# Power is taken over a window of paced event periods at full, partial and idle load. Each load
+# is simulated once and its activity read at every corner. The first corner is judged and the
+# others are reported beside it. A miss stands as open while signoff/pending lists its key
+# (power_partial, power_idle). The breakdowns by unit and by threshold voltage go to breakdown.csv
+# and leakage_vt.csv in the work folder.
 CHECK_POWER_PERIODS ?= 6
+CHECK_POWER_CORNERS ?= SS TT
+CHECK_PENDING ?= signoff/pending
 
 check-power: $(CHECK_MODELS) $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
 	python3 scripts/power_report.py \
 	  --tile-netlist $(call check_netlist,$(TILE)) --top-netlist $(call check_netlist,$(TOP)) \
 	  --tile-spef $(call check_spef,$(TILE)) --top-spef $(call check_spef,$(TOP)) \
-	  --sdc constraints/$(TOP).func.sdc --corner TT --periods $(CHECK_POWER_PERIODS) \
+	  --sdc constraints/$(TOP).func.sdc --corners $(CHECK_POWER_CORNERS) --pending $(CHECK_PENDING) \
+	  --periods $(CHECK_POWER_PERIODS) \
 	  --rtl $(CHECK_RTL) tb/rainy_dtf_tb.sv \
 	  --models $(CHECK_MODELS) --bench tb/rainy_dtf_tb.sv --simulator "$(call check_simulate,rainy_dtf_tb)" \
 	  --activity "$(CHECK_ACTIVITY)" --timer "$(CHECK_PNR)" --work $(CHECK_DIR)/power

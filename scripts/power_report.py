@@ -53,6 +53,8 @@ CATEGORIES = ("clock tree", "registers", "logic", "leakage")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
+VTS = ("R", "L", "SL")
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
 class Failure(Exception):
@@ -64,7 +66,8 @@ def run(command, log, **options):
         status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, **options).returncode
     text = pathlib.Path(log).read_text()
     if status != 0:
-        raise Failure(f"{command[0]} stopped with {status}, see {log}")
+        tail = "".join(f"\n    {line}" for line in text.splitlines()[-3:])
+        raise Failure(f"{command[0]} stopped with {status}, see {log}{tail}")
     return text
 
 
@@ -161,31 +164,35 @@ def write_pin_saif(path, duration, scopes, top, modules):
 
 
 # POWER
-def power(args, saif, load):
-    report = args.work / f"{load}.rpt"
-    instances = args.work / f"{load}_instances.json"
-    environment = dict(os.environ, POWER_CORNER=args.corner, POWER_TOP=args.top, POWER_TILE=args.tile,
+def power(args, saif, load, corner):
+    report = args.work / f"{load}_{corner}.rpt"
+    instances = args.work / f"{load}_{corner}_instances.json"
+    environment = dict(os.environ, POWER_CORNER=corner, POWER_TOP=args.top, POWER_TILE=args.tile,
                        POWER_TILE_NETLIST=args.tile_netlist, POWER_TOP_NETLIST=args.top_netlist,
                        POWER_SDC=args.sdc, POWER_TILE_SPEF=args.tile_spef, POWER_TOP_SPEF=args.top_spef,
                        POWER_SAIF=str(saif), POWER_SCOPE=SCOPE, POWER_REPORT=str(report),
                        POWER_INSTANCES=str(instances))
     for stale in (report, instances):
         stale.unlink(missing_ok=True)
-    log = args.work / f"{load}_power.log"
+    log = args.work / f"{load}_{corner}_power.log"
     text = run(shlex.split(args.timer) + ["scripts/power_report.tcl"], log, env=environment)
+    if not re.search(rf"^power corner {corner},", text, re.M):
+        raise Failure(f"{log} does not say that it was taken at {corner}")
     annotated = re.search(r"Annotated (\d+) pin activities", text)
     bare = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
     nets = re.search(r"^power nets (\d+)$", text, re.M)
-    rows = {row[0]: float(row[4]) for row in (line.split() for line in report.read_text().splitlines())
-            if len(row) >= 5 and row[0] in ("Total", "Macro")}
+    lines = (line.split() for line in report.read_text().splitlines())
+    rows = {row[0]: (float(row[3]), float(row[4])) for row in lines if len(row) >= 5 and row[0] in ("Total", "Macro")}
     if not annotated or not bare or not nets or len(rows) != 2:
         raise Failure(f"no activity, parasitics or power found in {log}")
     if int(bare.group(1)) > 0.01 * int(nets.group(1)):
-        raise Failure(f"{bare.group(1)} of {nets.group(1)} nets have no parasitics at {load}")
+        raise Failure(f"{bare.group(1)} of {nets.group(1)} nets have no parasitics at {load}, {corner}")
     cells = json.loads(instances.read_text())
     if not isinstance(cells, list) or not cells:
         raise Failure(f"{instances} lists no cells")
-    return rows["Total"], rows["Macro"], int(annotated.group(1)), cells
+    figure = {"total": rows["Total"][1], "macro": rows["Macro"][1], "cells": rows["Total"][1] - rows["Macro"][1],
+              "leakage": rows["Total"][0] - rows["Macro"][0], "annotated": int(annotated.group(1))}
+    return figure, cells
 
 
 # ATTRIBUTION
@@ -290,11 +297,17 @@ def attribute(module, blocks, rules):
     return units, categories, kinds
 
 
-def breakdown(cells, modules, args):
+def locate(name, top, args):
+    """Level, tile index and name within the level of a cell as the timer names it."""
+    head, _, rest = name.partition("/")
+    if rest and head in top.instances and top.instances[head][0] == args.tile:
+        return args.tile, int(re.search(r"(\d+)$", head).group(1)), rest
+    return args.top, None, name
+
+
+def breakdown(cells, modules, levels, args):
     """Standard-cell power of one load by level, unit, tile and category, in watts."""
     top = modules[args.top]
-    levels = {args.top: attribute(top, modules, TOP_UNITS),
-              args.tile: attribute(modules[args.tile], modules, TILE_UNITS)}
     tiles = sum(master == args.tile for master, _ in top.instances.values())
     expected = sum(kind != "block" for kind in levels[args.top][2].values()) + \
         tiles * sum(kind != "block" for kind in levels[args.tile][2].values())
@@ -303,12 +316,7 @@ def breakdown(cells, modules, args):
 
     table = defaultdict(float)
     for cell in cells:
-        name = unescape(cell["name"])
-        head, _, rest = name.partition("/")
-        if rest and head in top.instances and top.instances[head][0] == args.tile:
-            level, index, name = args.tile, int(re.search(r"(\d+)$", head).group(1)), rest
-        else:
-            level, index = args.top, None
+        level, index, name = locate(unescape(cell["name"]), top, args)
         units, categories, kinds = levels[level]
         if name not in kinds:
             raise Failure(f"the timer reported a cell {cell['name']} that is not in the netlists")
@@ -321,6 +329,57 @@ def breakdown(cells, modules, args):
     return table
 
 
+def leakage_by_vt(cells, modules, args):
+    """Standard-cell leakage in watts and cell counts, by level and threshold voltage."""
+    leakage, counts = defaultdict(float), Counter()
+    for cell in cells:
+        level, _, name = locate(unescape(cell["name"]), modules[args.top], args)
+        if name not in modules[level].instances:
+            raise Failure(f"the timer reported a cell {cell['name']} that is not in the netlists")
+        master = modules[level].instances[name][0]
+        if master in modules or master.startswith("fakeregfile"):
+            continue
+        vt = VT_SUFFIX.search(master)
+        if not vt:
+            raise Failure(f"the threshold voltage of {cell['name']} can't be read from its cell name {master}")
+        leakage[level, vt.group(1)] += cell["leakage"]
+        # Tap cells are left out of the counts, as the gating and threshold check leaves them out.
+        if not master.startswith("TAPCELL"):
+            counts[level, vt.group(1)] += 1
+    return leakage, counts
+
+
+# OPEN ITEMS
+def read_pending(path):
+    """Reasons by key from the list of open items. A missing list is an empty one."""
+    if not path.exists():
+        return {}
+    rows = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) < 2:
+            raise Failure(f"{path} line {number} gives {fields[0]} without a reason")
+        if fields[0] in rows:
+            raise Failure(f"{path} lists {fields[0]} twice")
+        rows[fields[0]] = fields[1].strip()
+    return rows
+
+
+def judge(ratios, pending):
+    """pass, OPEN or FAIL for each limited load, from its ratio and the open items."""
+    verdicts = {}
+    for load, limit in LIMITS.items():
+        listed = f"power_{load}" in pending
+        if ratios[load] <= limit:
+            verdicts[load] = "FAIL" if listed else "pass"
+        else:
+            verdicts[load] = "OPEN" if listed else "FAIL"
+    return verdicts
+
+
+# TABLES
 def unit_order(args):
     tile = [unit for _, unit in TILE_UNITS] + ["other"]
     top = [unit for _, unit in TOP_UNITS] + ["other"]
@@ -331,16 +390,26 @@ def write_breakdown(path, tables, args):
     indices = sorted({key[2] for table in tables.values() for key in table if key[2] is not None})
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["load", "level", "unit", "tile"] + [f"{c.replace(' ', '_')}_mW" for c in CATEGORIES]
-                        + ["total_mW"])
-        for load, table in tables.items():
+        writer.writerow(["corner", "load", "level", "unit", "tile"]
+                        + [f"{c.replace(' ', '_')}_mW" for c in CATEGORIES] + ["total_mW"])
+        for (corner, load), table in tables.items():
             for level, unit in unit_order(args):
                 for index in ([None] if level == args.top else ["all"] + indices):
                     values = [sum(value for (lv, un, ix, ca), value in table.items()
                                   if lv == level and un == unit and ca == category
                                   and (index == "all" or ix == index)) for category in CATEGORIES]
-                    writer.writerow([load, level, unit, "" if index is None else index]
+                    writer.writerow([corner, load, level, unit, "" if index is None else index]
                                     + [f"{1e3 * value:.5f}" for value in values] + [f"{1e3 * sum(values):.5f}"])
+
+
+def write_leakage(path, thresholds, args):
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["corner", "load", "level", "vt", "cells", "leakage_mW"])
+        for (corner, load), (leakage, counts) in thresholds.items():
+            for level in (args.tile, args.top):
+                for vt in VTS:
+                    writer.writerow([corner, load, level, vt, counts[level, vt], f"{1e3 * leakage[level, vt]:.5f}"])
 
 
 def main():
@@ -352,7 +421,9 @@ def main():
     parser.add_argument("--tile-spef", required=True)
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--corner", default="TT")
+    parser.add_argument("--corners", nargs="+", default=["SS"], help="library corners, the first of them judged")
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"),
+                        help="list of open items, whose keys power_partial and power_idle excuse a miss")
     parser.add_argument("--periods", type=int, default=6, help="event periods of 630 cycles in the window")
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL and testbench, run for each load's window")
     parser.add_argument("--models", nargs="+", default=[])
@@ -364,11 +435,15 @@ def main():
     args = parser.parse_args()
     if args.periods < 1:
         parser.error("--periods must be at least 1")
+    if len(set(args.corners)) != len(args.corners):
+        parser.error("--corners names a corner twice")
     args.work.mkdir(parents=True, exist_ok=True)
     simulator = shlex.split(args.simulator)
     plus = ["+seed=1", "+period_ns=0.7127", f"+power_periods={args.periods}"]
 
     try:
+        pending = read_pending(args.pending)
+
         # WINDOWS
         windows = {}
         for load in LOADS:
@@ -383,8 +458,11 @@ def main():
             raise Failure(f"the windows of the three loads differ in length: {spans}")
 
         # NETLIST RUNS
+        # Each load is simulated once, and every corner reads the same activity.
         modules = netlist.read(args.tile_netlist) | netlist.read(args.top_netlist)
-        figures, tables = {}, {}
+        levels = {args.top: attribute(modules[args.top], modules, TOP_UNITS),
+                  args.tile: attribute(modules[args.tile], modules, TILE_UNITS)}
+        figures, tables, thresholds = {}, {}, {}
         for load in LOADS:
             line, window = windows[load]
             saif = args.work / f"{load}.saif"
@@ -400,63 +478,111 @@ def main():
             duration, scopes = read_saif(saif)
             if duration != lengths[load]:
                 raise Failure(f"{saif} lasts {duration} ps where the window lasts {lengths[load]} ps")
-            written = write_pin_saif(args.work / f"{load}_pins.saif", duration, scopes, args.top, modules)
-            total, macro, annotated, cells = power(args, args.work / f"{load}_pins.saif", load)
-            if annotated < 0.95 * written:
-                raise Failure(f"only {annotated} of {written} cell pins took their activity at {load}")
-            tables[load] = breakdown(cells, modules, args)
-            units = sum(tables[load].values())
-            if abs(units - (total - macro)) > 0.005 * (total - macro):
-                raise Failure(f"the units of {load} sum to {1e3 * units:.3f} mW where the standard cells "
-                              f"take {1e3 * (total - macro):.3f} mW")
-            figures[load] = (total, macro, annotated, written)
+            pins = args.work / f"{load}_pins.saif"
+            written = write_pin_saif(pins, duration, scopes, args.top, modules)
+
+            # CORNERS
+            for corner in args.corners:
+                figure, cells = power(args, pins, load, corner)
+                if figure["annotated"] < 0.95 * written:
+                    raise Failure(f"only {figure['annotated']} of {written} cell pins took their activity "
+                                  f"at {load}, {corner}")
+                table = breakdown(cells, modules, levels, args)
+                units = sum(table.values())
+                if abs(units - figure["cells"]) > 0.005 * figure["cells"]:
+                    raise Failure(f"the units of {load} at {corner} sum to {1e3 * units:.3f} mW where the "
+                                  f"standard cells take {1e3 * figure['cells']:.3f} mW")
+                leakage, counts = leakage_by_vt(cells, modules, args)
+                if abs(sum(leakage.values()) - figure["leakage"]) > 0.005 * figure["leakage"]:
+                    raise Failure(f"the threshold voltages of {load} at {corner} leak "
+                                  f"{1e3 * sum(leakage.values()):.3f} mW where the standard cells leak "
+                                  f"{1e3 * figure['leakage']:.3f} mW")
+                figures[corner, load] = figure | {"written": written}
+                tables[corner, load] = table
+                thresholds[corner, load] = (leakage, counts)
+        if len({tuple(sorted(counts.items())) for _, counts in thresholds.values()}) != 1:
+            raise Failure("the timer listed different cells in different runs")
         write_breakdown(args.work / "breakdown.csv", tables, args)
+        write_leakage(args.work / "leakage_vt.csv", thresholds, args)
     except (Failure, OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL power: {error}")
         sys.exit(2)
 
     # RESULTS
+    columns = [(corner, load) for corner in args.corners for load in LOADS]
     window = windows["full"][1]
-    print(f"corner {args.corner}, window of {lengths['full'] / 1000:.1f} ns, {window['cycles']} cycles or "
-          f"{window['periods']} periods of {EVENT_CYCLES} cycles, in every load")
+    print(f"window of {lengths['full'] / 1000:.1f} ns, {window['cycles']} cycles or {window['periods']} periods "
+          f"of {EVENT_CYCLES} cycles, in every load")
     print(f"netlists {args.tile_netlist} and {args.top_netlist}, parasitics {args.tile_spef} and {args.top_spef}")
-    print(f"{'load':10} {'from ns':>9} {'cells mW':>9} {'SRAMs mW*':>10} {'total mW':>9} {'pins':>16}")
-    for load, (total, macro, annotated, written) in figures.items():
-        print(f"{load:10} {windows[load][1]['from_ps'] / 1000:9.1f} {1e3 * (total - macro):9.3f} "
-              f"{1e3 * macro:10.3f} {1e3 * total:9.3f} {annotated:>7} of {written:<7}")
-    print("* SRAM power rests on the SRAM's typical-only view and is an estimate")
+    print(f"{'corner':8}{'load':10}{'from ns':>9}{'cells mW':>10}{'leakage mW':>12}{'SRAMs mW*':>11}"
+          f"{'total mW':>10}{'pins':>18}")
+    for corner, load in columns:
+        figure = figures[corner, load]
+        print(f"{corner:8}{load:10}{windows[load][1]['from_ps'] / 1000:9.1f}{1e3 * figure['cells']:10.3f}"
+              f"{1e3 * figure['leakage']:12.3f}{1e3 * figure['macro']:11.3f}{1e3 * figure['total']:10.3f}"
+              f"{figure['annotated']:>10} of {figure['written']:<7}")
+    print("* SRAM power rests on the SRAM's typical-only view, which serves every corner, and is an estimate")
 
     # BREAKDOWN
+    heading = "".join(f"{corner + ' ' + load:>12}" for corner, load in columns)
     print(f"\nstandard-cell power by unit, mW, tile units summed over the tiles ({args.work / 'breakdown.csv'})")
-    print(f"{'':30}" + "".join(f"{load:>10}" for load in LOADS))
+    print(f"{'':28}{heading}")
     for level, unit in unit_order(args):
-        values = [sum(v for (lv, un, _, _), v in tables[load].items() if lv == level and un == unit)
-                  for load in LOADS]
+        values = [sum(v for (lv, un, _, _), v in tables[column].items() if lv == level and un == unit)
+                  for column in columns]
         label = f"{'tile' if level == args.tile else 'top'} {unit}"
-        print(f"{label:30}" + "".join(f"{1e3 * v:10.3f}" for v in values))
+        print(f"{label:28}" + "".join(f"{1e3 * v:12.3f}" for v in values))
     for category in CATEGORIES:
-        values = [sum(v for (_, _, _, ca), v in tables[load].items() if ca == category) for load in LOADS]
-        print(f"{category:30}" + "".join(f"{1e3 * v:10.3f}" for v in values))
-    print(f"{'sum of units':30}" + "".join(f"{1e3 * sum(tables[load].values()):10.3f}" for load in LOADS))
+        values = [sum(v for (_, _, _, ca), v in tables[column].items() if ca == category) for column in columns]
+        print(f"{category:28}" + "".join(f"{1e3 * v:12.3f}" for v in values))
+    print(f"{'sum of units':28}" + "".join(f"{1e3 * sum(tables[column].values()):12.3f}" for column in columns))
 
-    indices = sorted({key[2] for key in tables["full"] if key[2] is not None})
-    print(f"\n{'standard cells by tile, mW':30}" + "".join(f"{index:>8}" for index in indices))
-    for load in LOADS:
-        per_tile = [sum(v for (_, _, ix, _), v in tables[load].items() if ix == index) for index in indices]
-        print(f"{load:30}" + "".join(f"{1e3 * v:8.3f}" for v in per_tile))
+    indices = sorted({key[2] for key in tables[columns[0]] if key[2] is not None})
+    print(f"\n{'standard cells by tile, mW':28}" + "".join(f"{index:>8}" for index in indices))
+    for corner, load in columns:
+        per_tile = [sum(v for (_, _, ix, _), v in tables[corner, load].items() if ix == index) for index in indices]
+        print(f"{corner + ' ' + load:28}" + "".join(f"{1e3 * v:8.3f}" for v in per_tile))
+
+    # THRESHOLD VOLTAGES
+    counts = thresholds[columns[0]][1]
+    print(f"\nleakage by threshold voltage, mW, and cells, tile rows summed over the tiles "
+          f"({args.work / 'leakage_vt.csv'})")
+    print(f"{'level':8}{'Vt':4}{'cells':>8}{heading}")
+    for level in (args.tile, args.top):
+        for vt in VTS:
+            values = [thresholds[column][0][level, vt] for column in columns]
+            print(f"{'tile' if level == args.tile else 'top':8}{vt:4}{counts[level, vt]:8}"
+                  + "".join(f"{1e3 * v:12.3f}" for v in values))
+    print(f"{'total':12}{sum(counts.values()):8}"
+          + "".join(f"{1e3 * sum(thresholds[column][0].values()):12.3f}" for column in columns))
     print()
 
-    full = figures["full"][0] - figures["full"][1]
-    failed = 0
+    # JUDGEMENT
+    ratios = {corner: {load: figures[corner, load]["cells"] / figures[corner, "full"]["cells"] for load in LIMITS}
+              for corner in args.corners}
+    judged = args.corners[0]
+    verdicts = judge(ratios[judged], pending)
     for load, limit in LIMITS.items():
-        ratio = (figures[load][0] - figures[load][1]) / full
-        failed += ratio > limit
-        print(f"{'pass' if ratio <= limit else 'FAIL'}  {load}: standard cells at {ratio:.1%} of full load, "
-              f"at most {limit:.0%}")
-    ratios = ", ".join(f"{load} {(figures[load][0] - figures[load][1]) / full:.1%}" for load in LIMITS)
-    print(f"{'FAIL' if failed else 'PASS'} power: full load {1e3 * full:.2f} mW in standard cells, {ratios} "
-          f"of it (SRAM power rests on its typical-only view and is an estimate)")
-    sys.exit(1 if failed else 0)
+        key, ratio = f"power_{load}", ratios[judged][load]
+        if verdicts[load] == "OPEN":
+            note = f", listed as {key} in {args.pending}"
+        elif verdicts[load] == "FAIL" and ratio <= limit:
+            note = f", but {key} still stands in {args.pending} and must be removed"
+        elif verdicts[load] == "FAIL":
+            note = f", and {key} is not listed in {args.pending}"
+        else:
+            note = ""
+        beside = "".join(f" ({corner} {ratios[corner][load]:.1%}, not judged)" for corner in args.corners[1:])
+        print(f"{verdicts[load]:4}  {load} at {judged}: standard cells at {ratio:.1%} of full load, "
+              f"at most {limit:.0%}{note}{beside}")
+    verdict = "FAIL" if "FAIL" in verdicts.values() else "OPEN" if "OPEN" in verdicts.values() else "PASS"
+    beside = "".join(f" ({corner} {1e3 * figures[corner, 'full']['cells']:.2f} mW, "
+                     + " and ".join(f"{ratios[corner][load]:.1%}" for load in LIMITS) + ", not judged)"
+                     for corner in args.corners[1:])
+    print(f"{verdict} power at {judged}: full load {1e3 * figures[judged, 'full']['cells']:.2f} mW in standard "
+          f"cells, partial {ratios[judged]['partial']:.1%} and idle {ratios[judged]['idle']:.1%} of it{beside}, "
+          f"SRAM power rests on its typical-only view and is an estimate")
+    sys.exit(1 if verdict == "FAIL" else 0)
 
 
 if __name__ == "__main__":

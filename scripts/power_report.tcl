@@ -1,11 +1,21 @@
 set corner $::env(POWER_CORNER)
 set top $::env(POWER_TOP)
 set tile $::env(POWER_TILE)
-source flow/${top}_settings.tcl
 
 # LIBRARIES
+# Both levels' settings are read, because each names the threshold voltages of its own cells.
+set vts {}
+foreach level [list $tile $top] {
+    source flow/${level}_settings.tcl
+    foreach vt $library_vts {
+        if {$vt ni $vts} {
+            lappend vts $vt
+        }
+    }
+}
+puts "power corner $corner, libraries [join $vts {, }]"
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt $library_vts {
+foreach vt $vts {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
