@@ -13,8 +13,10 @@ TILE_VIEWS := build/$(TILE)/$(TILE).lef build/$(TILE)/$(TILE)_ss.lib build/$(TIL
 TOP_VIEWS := build/$(TOP)/$(TOP).lef build/$(TOP)/$(TOP)_ss.lib build/$(TOP)/$(TOP)_tt.lib \
              build/$(TOP)/$(TOP)_ff.lib
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-CELL_LAYOUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_LAYOUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 STAMP := python3 flow/stamp.py
@@ -24,9 +26,9 @@ setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' flow/$(1
 
 .DELETE_ON_ERROR:
 
-.PHONY: all views signoff tile top synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile final-tile \
+.PHONY: all views signoff tile top synth-tile floorplan-tile scan-tile place-tile cts-tile grt-tile route-tile recover-tile final-tile \
         gds-tile views-tile congestion-tile synth-top floorplan-top scan-top place-top cts-top grt-top \
-        route-top final-top gds-top views-top congestion-top outline-tile outline-top pins check-floorplan \
+        route-top recover-top final-top gds-top views-top congestion-top outline-tile outline-top pins check-floorplan \
         check-chains early-tile early-top pictures routed-pictures strip-picture test clean-flow FORCE
 
 all: tile top
@@ -41,6 +43,7 @@ place-tile: build/$(TILE)/place.odb
 cts-tile: build/$(TILE)/cts.odb
 grt-tile: build/$(TILE)/grt.odb
 route-tile: build/$(TILE)/route.odb
+recover-tile: build/$(TILE)/recover.odb
 final-tile: build/$(TILE)/final.odb
 gds-tile: build/$(TILE)/final.gds
 views-tile: $(TILE_VIEWS)
@@ -53,6 +56,7 @@ place-top: build/$(TOP)/place.odb
 cts-top: build/$(TOP)/cts.odb
 grt-top: build/$(TOP)/grt.odb
 route-top: build/$(TOP)/route.odb
+recover-top: build/$(TOP)/recover.odb
 final-top: build/$(TOP)/final.odb
 gds-top: build/$(TOP)/final.gds
 views-top: $(TOP_VIEWS)
@@ -83,7 +87,9 @@ build/$(TILE)/grt.key: build/$(TILE)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/grt.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/route.key: build/$(TILE)/grt.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
-build/$(TILE)/final.key: build/$(TILE)/route.odb FORCE
+build/$(TILE)/recover.key: build/$(TILE)/route.odb FORCE
+	@$(STAMP) $@ $< flow/recover.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/final.key: build/$(TILE)/recover.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/gds.key: build/$(TILE)/final.def FORCE
 	@$(STAMP) $@ $< flow/gds.py $(CELL_LAYOUTS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
@@ -113,7 +119,9 @@ build/$(TOP)/grt.key: build/$(TOP)/cts.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/grt.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/route.key: build/$(TOP)/grt.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/route.tcl flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
-build/$(TOP)/final.key: build/$(TOP)/route.odb $(TILE_VIEWS) FORCE
+build/$(TOP)/recover.key: build/$(TOP)/route.odb $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/recover.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/final.key: build/$(TOP)/recover.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/final.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 # The top's GDS takes the tile's whole, so the tile's layout is part of its key.
 build/$(TOP)/gds.key: build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef FORCE

@@ -1,8 +1,9 @@
 # LIBRARIES
-set cell_vts {L SL}
-set library_vts {LVT SLVT}
+set cell_vts {L SL R}
+set library_vts {LVT SLVT RVT}
 set hard_blocks {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFL* DHL* DLL*}
+set recovery_cells {*_ASAP7_75t_R} ;# taken up only by the leakage recovery after routing
 
 # FLOORPLAN
 set utilization 0.68
@@ -50,8 +51,12 @@ set setup_margin 10 ;# ps
 set hold_margin 8 ;# ps
 set route_entry_slack -50 ;# ps, worst setup slack at SS that detailed routing may start from
 
+# LEAKAGE RECOVERY
+set recovery_setup_margin 15 ;# ps at SS
+set recovery_hold_margin 8 ;# ps at FF
+
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # REPORTS
 set report_units {min_tree tree.* distance elements*element.* merge merge.* tests tests.* control control.*}

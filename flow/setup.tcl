@@ -52,3 +52,4 @@ foreach corner_name $corners {
 }
 
 set_dont_use $dont_use
+set_dont_use $recovery_cells

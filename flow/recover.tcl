@@ -1,0 +1,198 @@
+set corners {SS FF}
+source flow/setup.tcl
+read_db build/$level/route.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+
+set rules $platform/rcx_patterns.rules
+hook_extract_for_timing $rules
+
+set reports build/$level/reports
+file mkdir $reports
+
+# The worst setup slack at any data pin of a cell, or nothing for a cell that drives a clock
+# or a constant. Clock buffers and clock gates are left alone, so the trees keep their balance.
+proc setup_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if {[get_property $pin direction] eq "output" && ($slack eq "" || $slack eq "INF")} {
+            return ""
+        }
+        if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc hold_slack {inst} {
+    set worst ""
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc twin {master vt} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master "_ASAP7_75t_$vt" name
+    return [lindex [get_lib_cells -quiet */$name] 0]
+}
+
+proc standard_cell_leakage {corner file} {
+    report_power -scene $corner -digits 6 > $file
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $text -> total
+    regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)} $text -> macro
+    return [expr {1e3 * ($total - $macro)}]
+}
+
+proc vt_counts {} {
+    set counts {}
+    foreach vt {R L SL} {
+        dict set counts $vt [llength [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_$vt"]]
+    }
+    return $counts
+}
+
+set leakage_before [standard_cell_leakage SS $reports/recover_power_before.txt]
+set counts_before [vt_counts]
+
+# THRESHOLD VOLTAGE RECOVERY
+# Cells with slack to spare move to the next higher threshold voltage, most slack first, in
+# groups with one timing update each. A cell whose own slack then falls below the margin, or a
+# flip-flop whose hold slack does, goes back. The swapped cells keep their footprint and pins,
+# so the routing stands as it is. A group grows while few of its cells go back and shrinks
+# while many do. Cells of one group that share a path can all go back together, so the LVT to
+# RVT step is repeated for them.
+set swapped_cells {}
+foreach {from to} {SL L L R L R L R} {
+    set candidates {}
+    sta::find_requireds
+    foreach inst [get_cells -hierarchical *] {
+        set master [get_property $inst ref_name]
+        if {![string match "*_ASAP7_75t_$from" $master] || [string match ICG* $master]} {
+            continue
+        }
+        set slack [setup_slack $inst]
+        if {$slack ne "" && $slack >= $recovery_setup_margin} {
+            lappend candidates [list $inst $slack $master]
+        }
+    }
+    set candidates [lsort -real -decreasing -index 1 $candidates]
+
+    set group_size 2000
+    set swapped 0
+    set returned 0
+    set next 0
+    while {$next < [llength $candidates]} {
+        set group {}
+        sta::find_requireds
+        foreach candidate [lrange $candidates $next [expr {$next + $group_size - 1}]] {
+            lassign $candidate inst slack master
+            set slack [setup_slack $inst]
+            if {$slack ne "" && $slack >= $recovery_setup_margin} {
+                lappend group [list $inst $master]
+            }
+        }
+        incr next $group_size
+        foreach member $group {
+            lassign $member inst master
+            replace_cell $inst [twin $master $to]
+        }
+
+        sta::find_requireds
+        set late {}
+        foreach member $group {
+            lassign $member inst master
+            set slack [setup_slack $inst]
+            set hold [expr {[string match SDF* $master] ? [hold_slack $inst] : ""}]
+            if {$slack eq "" || $slack < $recovery_setup_margin
+                || ($hold ne "" && $hold < $recovery_hold_margin)} {
+                lappend late $member
+            } else {
+                dict set swapped_cells $inst [twin $master $from]
+            }
+        }
+        foreach member $late {
+            lassign $member inst master
+            replace_cell $inst [twin $master $from]
+        }
+        incr swapped [expr {[llength $group] - [llength $late]}]
+        incr returned [llength $late]
+
+        if {[llength $late] < 0.05 * [llength $group]} {
+            set group_size [expr {min(2 * $group_size, 16000)}]
+        } elseif {[llength $late] > 0.25 * [llength $group]} {
+            set group_size [expr {max($group_size / 2, 250)}]
+        }
+    }
+    puts "recovery $from to $to: [llength $candidates] candidates, $swapped swapped, $returned went back"
+}
+
+# A swapped flip-flop also changes the load on its clock net, and a swapped cell the load on
+# its drivers, so a few paths without a swapped cell of their own move. Swapped cells that end
+# below the margin go back until none is left.
+for {set round 1} {$round <= 4} {incr round} {
+    sta::find_requireds
+    set late {}
+    dict for {inst lower} $swapped_cells {
+        set slack [setup_slack $inst]
+        if {$slack ne "" && $slack < $recovery_setup_margin} {
+            lappend late $inst
+        }
+    }
+    if {[llength $late] == 0} {
+        break
+    }
+    foreach inst $late {
+        replace_cell $inst [dict get $swapped_cells $inst]
+        dict unset swapped_cells $inst
+    }
+    puts "recovery round $round: [llength $late] cells went back"
+}
+
+set swaps [open $reports/recover_swaps.txt w]
+dict for {inst lower} $swapped_cells {
+    puts $swaps "[get_full_name $inst] [get_property $inst ref_name] [get_name $lower]"
+}
+close $swaps
+
+# TIMING REPAIR ON EXTRACTED WIRES
+# The routed repair mends what the swaps moved on paths of their own, mostly hold on the
+# shift paths where the clock's arrival changed by a few ps.
+hook_routed_repair $setup_margin $hold_margin $rules $route_time_limit
+
+# RESULT
+set leakage_after [standard_cell_leakage SS $reports/recover_power_after.txt]
+set counts_after [vt_counts]
+set summary [open $reports/recover_leakage.txt w]
+puts $summary [format "standard-cell leakage at SS %.3f mW before, %.3f mW after" $leakage_before $leakage_after]
+foreach vt {R L SL} {
+    puts $summary [format "%-3s cells %7d before %7d after" $vt [dict get $counts_before $vt] [dict get $counts_after $vt]]
+}
+close $summary
+
+write_db build/$level/recover.odb
+
+# CHECKS
+set violations [hook_route_violations $reports/recover_check.rpt]
+set antennas [check_antennas -report_file $reports/recover_antenna.rpt]
+set checks [open $reports/recover_checks.txt w]
+puts $checks "router violations $violations"
+puts $checks "antenna violations $antennas"
+close $checks
+
+hook_extract_for_timing $rules
+set stage recover
+source flow/report_stage.tcl
+
+if {$violations > 0 || $antennas > 0} {
+    error "$violations router violations and $antennas antenna violations are left"
+}
