@@ -13,6 +13,8 @@ LIB_FILES = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 # LVT comes first, since the first library sets the units and is preferred. The SRAM's view
 # comes last.
 SYNTH_LIBS := $(call LIB_FILES,LVT) $(call LIB_FILES,SLVT) $(LIB_DIR)/fakeregfile_64x64.lib
+# The layout's leakage recovery adds RVT, so the routed netlists are read with all three.
+NETLIST_LIBS := $(call LIB_FILES,LVT) $(call LIB_FILES,SLVT) $(call LIB_FILES,RVT) $(LIB_DIR)/fakeregfile_64x64.lib
 
 # synth LEVEL RTL SDC [BLACKBOX]
 define synth
@@ -54,6 +56,9 @@ build/$(TILE)/grt.odb: build/$(TILE)/grt.key
 build/$(TILE)/route.odb: build/$(TILE)/route.key
 	$(call pnr,$(TILE),flow/route.tcl,route)
 
+build/$(TILE)/recover.odb: build/$(TILE)/recover.key
+	$(call pnr,$(TILE),flow/recover.tcl,recover)
+
 build/$(TILE)/final.odb: build/$(TILE)/final.key
 	$(call pnr,$(TILE),flow/final.tcl,final)
 
@@ -90,6 +95,9 @@ build/$(TOP)/grt.odb: build/$(TOP)/grt.key
 
 build/$(TOP)/route.odb: build/$(TOP)/route.key
 	$(call pnr,$(TOP),flow/route.tcl,route)
+
+build/$(TOP)/recover.odb: build/$(TOP)/recover.key
+	$(call pnr,$(TOP),flow/recover.tcl,recover)
 
 build/$(TOP)/final.odb: build/$(TOP)/final.key
 	$(call pnr,$(TOP),flow/final.tcl,final)
