@@ -65,14 +65,11 @@ set leakage_before [standard_cell_leakage SS $reports/recover_power_before.txt]
 set counts_before [vt_counts]
 
 # THRESHOLD VOLTAGE RECOVERY
-# Cells with slack to spare move to the next higher threshold voltage, most slack first, in
-# groups with one timing update each. A cell whose own slack then falls below the margin, or a
-# flip-flop whose hold slack does, goes back. The swapped cells keep their footprint and pins,
-# so the routing stands as it is. A group grows while few of its cells go back and shrinks
-# while many do. Cells of one group that share a path can all go back together, so the LVT to
-# RVT step is repeated for them.
-set swapped_cells {}
-foreach {from to} {SL L L R L R L R} {
+# Cells with slack to spare move to the next higher threshold voltage, most slack first. A cell
+# whose own slack then falls below the margin, or a flip-flop whose hold slack does, goes back.
+# The swapped cells keep their footprint and pins, so the routing stands as it is.
+proc recovery_candidates {from} {
+    global recovery_setup_margin
     set candidates {}
     sta::find_requireds
     foreach inst [get_cells -hierarchical *] {
@@ -85,8 +82,28 @@ foreach {from to} {SL L L R L R L R} {
             lappend candidates [list $inst $slack $master]
         }
     }
-    set candidates [lsort -real -decreasing -index 1 $candidates]
+    return [lsort -real -decreasing -index 1 $candidates]
+}
 
+proc too_late {inst master} {
+    global recovery_setup_margin recovery_hold_margin
+    set slack [setup_slack $inst]
+    if {$slack eq "" || $slack < $recovery_setup_margin} {
+        return 1
+    }
+    if {[string match SDF* $master]} {
+        set hold [hold_slack $inst]
+        return [expr {$hold ne "" && $hold < $recovery_hold_margin}]
+    }
+    return 0
+}
+
+# In groups with one timing update each. A group grows while few of its cells go back and
+# shrinks while many do. Cells of one group that share a path can all go back together, so
+# each step ends with the cells that are left, one at a time.
+proc recover_in_groups {from to} {
+    global recovery_setup_margin swapped_cells
+    set candidates [recovery_candidates $from]
     set group_size 2000
     set swapped 0
     set returned 0
@@ -111,10 +128,7 @@ foreach {from to} {SL L L R L R L R} {
         set late {}
         foreach member $group {
             lassign $member inst master
-            set slack [setup_slack $inst]
-            set hold [expr {[string match SDF* $master] ? [hold_slack $inst] : ""}]
-            if {$slack eq "" || $slack < $recovery_setup_margin
-                || ($hold ne "" && $hold < $recovery_hold_margin)} {
+            if {[too_late $inst $master]} {
                 lappend late $member
             } else {
                 dict set swapped_cells $inst [twin $master $from]
@@ -133,8 +147,36 @@ foreach {from to} {SL L L R L R L R} {
             set group_size [expr {max($group_size / 2, 250)}]
         }
     }
-    puts "recovery $from to $to: [llength $candidates] candidates, $swapped swapped, $returned went back"
+    puts "recovery $from to $to in groups: [llength $candidates] candidates, $swapped swapped, $returned went back"
 }
+
+# One cell at a time, each with its own timing update, for the cells that the groups left.
+proc recover_singly {from to} {
+    global recovery_setup_margin swapped_cells
+    set candidates [recovery_candidates $from]
+    set swapped 0
+    foreach candidate $candidates {
+        lassign $candidate inst slack master
+        set slack [setup_slack $inst]
+        if {$slack eq "" || $slack < $recovery_setup_margin} {
+            continue
+        }
+        replace_cell $inst [twin $master $to]
+        if {[too_late $inst $master]} {
+            replace_cell $inst [twin $master $from]
+        } else {
+            dict set swapped_cells $inst [twin $master $from]
+            incr swapped
+        }
+    }
+    puts "recovery $from to $to singly: [llength $candidates] candidates, $swapped swapped"
+}
+
+set swapped_cells {}
+recover_in_groups SL L
+recover_singly SL L
+recover_in_groups L R
+recover_singly L R
 
 # A swapped flip-flop also changes the load on its clock net, and a swapped cell the load on
 # its drivers, so a few paths without a swapped cell of their own move. Swapped cells that end
