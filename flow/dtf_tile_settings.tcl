@@ -3,7 +3,6 @@ set cell_vts {L SL R}
 set library_vts {LVT SLVT RVT}
 set hard_blocks {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFASRHQN* DFFL* DHL* DLL*}
-set recovery_cells {*_ASAP7_75t_R} ;# taken up only by the leakage recovery after routing
 
 # FLOORPLAN
 set utilization 0.68

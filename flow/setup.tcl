@@ -52,4 +52,3 @@ foreach corner_name $corners {
 }
 
 set_dont_use $dont_use
-set_dont_use $recovery_cells
