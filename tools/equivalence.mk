@@ -41,7 +41,7 @@ define equivalence
   --remove-port scan_out --threads $(EQUIVALENCE_THREADS) -o $(EQUIVALENCE_DIR)/$(1)/inputs/reference.v \
   --findings $(EQUIVALENCE_DIR)/$(1)/reference.findings $(2) > $(EQUIVALENCE_DIR)/$(1)/reference.log 2>&1 \
   || { tail -n 20 $(EQUIVALENCE_DIR)/$(1)/reference.log; exit 1; }
-@sed -e 's|@LEVEL@|$(1)|' -e 's|@LIBERTY@|$(call equivalence_list,$(NETLIST_LIBS))|' \
+@sed -e 's|@LEVEL@|$(1)|' -e 's|@LIBERTY@|$(call equivalence_list,$(SYNTH_LIBS))|' \
   -e 's|@CLOCKS@|$(call equivalence_list,$(call equivalence_clocks,$(1)))|' \
   -e 's|@CONTROL_RULE@|$(if $(word 2,$(call equivalence_clocks,$(1))),off,on)|' \
   -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' \

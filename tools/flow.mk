@@ -12,9 +12,7 @@ LIB_FILES = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 # LVT comes first, since the first library sets the units and is preferred. The SRAM's view
 # comes last.
-SYNTH_LIBS := $(call LIB_FILES,LVT) $(call LIB_FILES,SLVT) $(LIB_DIR)/fakeregfile_64x64.lib
-# The layout's leakage recovery adds RVT, so the routed netlists are read with all three.
-NETLIST_LIBS := $(call LIB_FILES,LVT) $(call LIB_FILES,SLVT) $(call LIB_FILES,RVT) $(LIB_DIR)/fakeregfile_64x64.lib
+SYNTH_LIBS := $(call LIB_FILES,LVT) $(call LIB_FILES,SLVT) $(call LIB_FILES,RVT) $(LIB_DIR)/fakeregfile_64x64.lib
 
 # synth LEVEL RTL SDC [BLACKBOX]
 define synth

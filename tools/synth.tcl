@@ -4,7 +4,7 @@ set out $env(SYNTH_OUT)
 set_thread_count $env(THREADS)
 
 # LIBRARIES
-# LVT first, so it sets the units and is preferred, SLVT for late paths, macros last.
+# LVT first, so it sets the units, then SLVT and RVT, macros last.
 foreach lib $env(SYNTH_LIBS) {
     read_liberty $lib
 }
@@ -28,6 +28,11 @@ link_design $top
 
 # Clock gates that the RTL instantiates must survive even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# LEAKAGE
+# The leakiest twin of a cell counts as twice its area, so RVT is taken wherever the clock
+# leaves room and SLVT only where it must.
+set_layout_estimate -figures {leak_price 1.0}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
