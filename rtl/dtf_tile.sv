@@ -67,37 +67,53 @@ module dtf_tile #(
   logic        write_port_clk;
   logic        jet_port_clk;
   logic        cfg_port_clk;
+  logic        port_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      ack_in <= 1'b0;
+    end else begin
+      ack_in <= res_ack;
+    end
+  end
+
+  // The three port gates and their flags run from port_clk. A flag is left unclocked only while
+  // it and its input are both clear. A term added to a port gate's enable must be added here too.
+  dtf_clock_gate port_gate (
+    .clk        (clk),
+    .enable     (~reset_n | wr_en | jet_valid | cfg_valid | write_enable | jet_valid_in | cfg_valid_in),
+    .test_enable(scan_en),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!reset_n) begin
       write_enable <= 1'b0;
       jet_valid_in <= 1'b0;
-      ack_in <= 1'b0;
       cfg_valid_in <= 1'b0;
     end else begin
       write_enable <= wr_en;
       jet_valid_in <= jet_valid;
-      ack_in <= res_ack;
       cfg_valid_in <= cfg_valid;
     end
   end
 
   dtf_clock_gate write_port_gate (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (~reset_n | wr_en),
     .test_enable(scan_en),
     .gated_clk  (write_port_clk)
   );
 
   dtf_clock_gate jet_port_gate (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (~reset_n | jet_valid),
     .test_enable(scan_en),
     .gated_clk  (jet_port_clk)
   );
 
   dtf_clock_gate cfg_port_gate (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (~reset_n | cfg_valid),
     .test_enable(scan_en),
     .gated_clk  (cfg_port_clk)
