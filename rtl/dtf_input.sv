@@ -59,12 +59,26 @@ module dtf_input (
   logic [3:0][34:0] lane1_in;
   logic [2:0]       data_in;
   logic [2:0][2:0]  jet_in;
+  logic             pin_clk;
+  logic             flag_clk;
 
   // PIN REGISTERS
   // No reset and no logic in front of them, which leaves the cycle after the input delay to
-  // the framing. The framing qualifies whatever they hold during a reset.
+  // the framing. The framing qualifies whatever they hold during a reset. Outside a reset the
+  // beat's fields are taken only with in_valid. Every reader qualifies them with in_valid_q or
+  // with a stage valid that follows from it, so fields held from an earlier beat are never used.
   always_ff @(posedge clk) begin
     in_valid_q <= in_valid;
+  end
+
+  dtf_clock_gate u_pin_gate (
+    .clk        (clk),
+    .enable     (in_valid | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     in_first_q <= in_first;
     in_last_q  <= in_last;
     in_keep_q  <= in_keep;
@@ -140,7 +154,16 @@ module dtf_input (
   end
 
   // STREAM STAGES
-  always_ff @(posedge clk) begin
+  // A hit is set only with its column's valid, so with no valid beat anywhere every flag is
+  // clear and would load zero again.
+  dtf_clock_gate u_flag_gate (
+    .clk        (clk),
+    .enable     (in_valid_q | (|beat_valid) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
     if (!rst_n) begin
       beat_valid <= '0;
       beat_hit   <= '0;
