@@ -330,9 +330,13 @@ is shared as 1.0% in the tile and 1.5% at the top.
 Power
 -----
 
-Power is measured on the routed netlists with their extracted parasitics, at
-the typical corner (TT, 0.7 V, 25 C), from the activity of the main testbench.
-The three loads are defined as follows.
+Power is measured on the routed netlists with their extracted parasitics, from
+the activity of the main testbench. The targets are held at the slow corner
+(SS, 0.63 V, 100 C), where every other target of the specification is given.
+Leakage there is about eight times its value at TT 0.7 V 25 C, while dynamic
+power is about a fifth lower, so partial and idle load are hardest there. The
+same activity is also read at TT, and those figures are reported beside the
+SS ones without being judged. The three loads are defined as follows.
 
 =========  ===================================================================
 load       stream
@@ -355,13 +359,24 @@ Partial load must stay at or below 35% of full load and idle at or below 15%,
 both for the standard cells alone. The SRAMs are reported apart, and their
 figures rest on a typical-only model, so they are estimates. The check also
 breaks the standard-cell power down by unit and into clock tree, registers,
-logic and leakage. A combinational cell counts to the unit of the registers its
+logic and leakage, and gives the leakage and cell count of each level by
+threshold voltage. A combinational cell counts to the unit of the registers its
 output reaches first, and a clock buffer to the unit of the gates and registers
 it drives.
 
 A tile clocks its core only while it has a jet to work on. Once its result is
 ready it stops the core clock, and the registered acknowledge opens the clock
-gate for the one edge that clears ``res_valid``.
+gate for the one edge that clears ``res_valid``. The tile's port gates and port
+flags run from one shared gate that opens only while a port request or a flag
+is set. The input unit takes a beat's fields only with ``in_valid``, and its
+stream flags run only while a beat is in flight.
+
+Synthesis maps to RVT wherever the clock leaves room, and to LVT and SLVT only
+where a path needs them. After routing, a recovery stage moves every cell with
+setup slack above 15 ps at SS to the next higher threshold voltage, one step at
+a time, and takes back each move that leaves less or that leaves a flip-flop
+with less than 8 ps of hold slack at FF. Clock buffers and clock gates keep
+their cells, so the trees keep their balance.
 
 Timing exceptions
 -----------------
