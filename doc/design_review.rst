@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began. Each
 finding below came with a concrete failing case. The fixes are part of the
 specification, and each row names the test or run that covers it. Rows R1 to
 R11 come from the first review of the plan, rows C1 to C3 from a second one,
-and rows L1 to L7 from a review of the closed layouts against the limits that
-joined at the RTL freeze.
+rows L1 to L7 from a review of the closed layouts against the limits that
+joined at the RTL freeze, and rows P1 to P3 from a review of power at the
+specification's corner.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +201,36 @@ joined at the RTL freeze.
        level's own analysis, and the README gives each rail's sum with its two
        parts, all from one run.
      - ``make checks`` (static IR drop)
+   * - P1
+     - Release 1.0 measured power at TT 0.7 V 25 C alone. At SS 0.63 V 100 C,
+       the corner of every target, its layouts read partial load at 41.9% and
+       idle load at 28.4% of full load, with 8.08 mW of leakage in 10.18 mW
+       at idle.
+     - high
+     - The power check judges SS and prints TT beside it. Synthesis maps to
+       RVT where the clock allows, and a recovery stage after routing moves
+       cells with slack to higher threshold voltages. Leakage at SS fell to
+       2.16 mW.
+     - ``make checks`` (power at SS and TT, leakage by threshold voltage),
+       run records Power at the specified corner
+   * - P2
+     - An idle tile clocked its three port gates and three port flags every
+       cycle, and the input unit took the 78 field bits of every beat and its
+       stream flags whether a beat was valid or not.
+     - medium
+     - The tile's port gates and flags run from one shared gate whose enable
+       holds every port request and flag. The input unit's field registers
+       load only with ``in_valid`` and its flags only while a beat is in
+       flight. Every reader qualifies the fields with a valid that follows
+       from ``in_valid``, so held values are never used.
+     - bench (13 runs), sign-off's source checks, equivalence of both routed
+       netlists
+   * - P3
+     - The tile's ungated clock tree holds about forty buffers in chains that
+       delay eight free-running flip-flops and five gate inputs to the
+       latency of the gated trees. They switch at idle.
+     - low
+     - None in this release. Idle load meets its target without it (12.8% at
+       SS). Gating the feeders' registers above their existing gates
+       deepened the top's tree by about 66 ps and missed timing by 197 ps.
+     - ``make checks`` (power by unit and kind)

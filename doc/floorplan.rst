@@ -254,7 +254,7 @@ clock                   source and sinks
                         which sit near the middle of each tile's south edge. Each
                         tile's tree starts there and fans out through its root
                         gate and the other clock gates that the RTL instantiates
-                        (154 in all).
+                        (155 in all).
 ``ring_clk``, 20 ns     enters at x = 275.2 um and clocks only the ring logic
                         (491 flip-flops).
 shift, 10 ns each       both clock ports, with ``scan_en`` at 1

@@ -409,6 +409,9 @@ RTL freeze
 
 The RTL was frozen at commit b715ae5. A later change to rtl/ needs a reason
 from a report, a review or a failing test, and the run record that follows it
-names that reason. One change has been made since: the tile's root clock gate
-no longer stays open while a result waits for its acknowledge (design review
-item L1, run record Power at the specified loads).
+names that reason. Two changes have been made since. The tile's root clock
+gate no longer stays open while a result waits for its acknowledge (design
+review item L1, run record Power at the specified loads). The tile's port
+gates and flags share one gate, and the input unit's field registers and
+stream flags are gated by the stream's valid (design review item P2, run
+record Power at the specified corner).
