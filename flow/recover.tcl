@@ -11,13 +11,16 @@ hook_extract_for_timing $rules
 set reports build/$level/reports
 file mkdir $reports
 
-# The worst setup slack at any data pin of a cell, or nothing for a cell that drives a clock
-# or a constant. Clock buffers and clock gates are left alone, so the trees keep their balance.
+# The worst setup slack at any pin of a cell, or nothing for a cell that drives a clock or a
+# constant. Clock buffers and clock gates are left alone, so the trees keep their balance and
+# one threshold voltage. The timer gives clock pins the slack of the paths they launch, so a
+# clock cell is found by the clocks at its output.
 proc setup_slack {inst} {
     set worst ""
     foreach pin [get_pins -of_objects $inst] {
         set slack [get_property $pin slack_max]
-        if {[get_property $pin direction] eq "output" && ($slack eq "" || $slack eq "INF")} {
+        if {[get_property $pin direction] eq "output"
+            && ($slack eq "" || $slack eq "INF" || [llength [get_property $pin clocks]] > 0)} {
             return ""
         }
         if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
