@@ -64,7 +64,7 @@ set hold_margin 8 ;# ps
 set route_entry_slack -50 ;# ps, worst setup slack at SS that detailed routing may start from
 
 # LEAKAGE RECOVERY
-set recovery_setup_margin 15 ;# ps at SS
+set recovery_setup_margin 30 ;# ps at SS, with room for the timers' difference on the long clock paths to the feeders
 set recovery_hold_margin 8 ;# ps at FF
 
 # FILL
