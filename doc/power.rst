@@ -9,7 +9,7 @@ eight times its value at the typical corner (TT, 0.7 V, 25 C), and at idle the
 macro draws mostly leakage, so the ratios to full load are hardest at SS. The
 same activity is read at TT as well, and those figures are given beside the
 SS ones. The figures below come from ``make checks`` in the sign-off run on a
-clean checkout of the release commit (run 42 in the run records). The standard
+clean checkout of the release commit (run 44 in the run records). The standard
 cells are given apart from the SRAMs, whose figures rest on a typical-only
 model and are estimates.
 
@@ -42,33 +42,33 @@ Results
 =========  ==============  ===============  ==============  ==============
 load       SS cells        share at SS      TT cells        share at TT
 =========  ==============  ===============  ==============  ==============
-full       27.97 mW        100%             32.80 mW        100%
-partial    8.24 mW         29.5% (max 35%)  7.88 mW         24.0%
-idle       3.59 mW         12.8% (max 15%)  2.00 mW         6.1%
+full       28.38 mW        100%             32.99 mW        100%
+partial    8.55 mW         30.1% (max 35%)  7.98 mW         24.2%
+idle       3.86 mW         13.6% (max 15%)  2.08 mW         6.3%
 =========  ==============  ===============  ==============  ==============
 
 The SRAMs add 2.09, 1.22 and 1.03 mW (estimates) at full, partial and idle
-load, at both corners. Leakage is 2.07 to 2.16 mW at SS and 0.23 mW at TT.
+load, at both corners. Leakage is 2.28 to 2.39 mW at SS and 0.25 to 0.26 mW at TT.
 
 By unit, with the tile's units summed over its eight instances:
 
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-tile PEs                   6.636    1.677    0.792    7.334    1.174    0.081
-tile min tree              0.725    0.261    0.181    0.690    0.124    0.026
-tile merge unit            6.503    1.440    0.330    7.766    1.418    0.034
-tile tests                 8.214    2.124    0.377    10.125   2.288    0.038
-tile control               3.163    0.809    0.192    3.875    0.898    0.119
-tile SRAM interface        0.562    0.528    0.519    0.683    0.638    0.625
-tile configuration         0.316    0.090    0.021    0.374    0.088    0.002
-top feeders                1.258    0.881    0.799    1.285    0.789    0.684
-top input unit             0.296    0.141    0.101    0.347    0.149    0.098
-top collector              0.103    0.098    0.083    0.101    0.093    0.072
-top configuration          0.077    0.076    0.076    0.085    0.085    0.085
-top ring                   0.006    0.006    0.006    0.004    0.004    0.004
-top resets                 0.009    0.009    0.009    0.012    0.012    0.012
-top clock to the tiles     0.099    0.099    0.099    0.123    0.122    0.122
+tile PEs                   6.671    1.714    0.830    7.330    1.176    0.084
+tile min tree              0.726    0.262    0.182    0.691    0.124    0.026
+tile merge unit            6.516    1.447    0.335    7.771    1.420    0.034
+tile tests                 8.327    2.171    0.405    10.196   2.306    0.041
+tile control               3.227    0.846    0.220    3.902    0.907    0.122
+tile SRAM interface        0.594    0.560    0.551    0.707    0.662    0.650
+tile configuration         0.327    0.099    0.030    0.377    0.090    0.003
+top feeders                1.338    0.952    0.869    1.272    0.765    0.658
+top input unit             0.283    0.128    0.088    0.326    0.127    0.076
+top collector              0.130    0.124    0.110    0.134    0.126    0.105
+top configuration          0.105    0.105    0.105    0.118    0.118    0.117
+top ring                   0.012    0.012    0.012    0.008    0.008    0.008
+top resets                 0.016    0.016    0.016    0.019    0.019    0.019
+top clock to the tiles     0.110    0.110    0.110    0.136    0.136    0.136
 =========================  =======  =======  =======  =======  =======  =======
 
 By kind:
@@ -76,10 +76,10 @@ By kind:
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-clock tree and gates       11.122   3.297    1.232    14.022   4.135    1.528
-registers                  11.098   2.259    0.191    14.058   2.861    0.242
-logic                      3.672    0.534    0.000    4.497    0.655    0.000
-leakage                    2.073    2.149    2.163    0.227    0.231    0.232
+clock tree and gates       11.347   3.385    1.282    14.201   4.214    1.578
+registers                  11.098   2.259    0.191    14.057   2.861    0.242
+logic                      3.661    0.532    0.000    4.479    0.651    0.000
+leakage                    2.277    2.370    2.390    0.250    0.257    0.258
 =========================  =======  =======  =======  =======  =======  =======
 
 By threshold voltage, leakage at SS idle and cells, with the tiles summed:
@@ -87,14 +87,14 @@ By threshold voltage, leakage at SS idle and cells, with the tiles summed:
 =========  ==========  =========  ==========  =========
 Vt         tile mW     tile cells top mW      top cells
 =========  ==========  =========  ==========  =========
-RVT        0.566       293,136    0.071       30,322
-LVT        0.819       67,176     0.120       6,381
-SLVT       0.437       6,712      0.152       1,106
+RVT        0.530       285,480    0.063       27,251
+LVT        0.985       70,712     0.166       8,838
+SLVT       0.418       6,368      0.227       1,618
 =========  ==========  =========  ==========  =========
 
-At full load every tile draws 3.21 to 3.32 mW at SS. At partial load the two
-tiles with jets draw 2.23 and 2.24 mW and the six with empty jets 0.409 mW
-each, against 0.302 mW at idle. A tile runs its core clock only while it has a
+At full load every tile draws 3.24 to 3.35 mW at SS. At partial load the two
+tiles with jets draw 2.26 and 2.27 mW and the six with empty jets 0.427 mW
+each, against 0.319 mW at idle. A tile runs its core clock only while it has a
 jet to work on, and its port gates only while a port request or flag is set.
 Idle power is mostly leakage and the clock that still runs: the branch of each
 tile to its root gate, its port gate and the SRAM's gates, with the delay
@@ -106,14 +106,18 @@ Leakage
 
 Synthesis maps to RVT wherever the clock leaves room, because it prices the
 leakiest twin of a cell at twice its area. After routing, the recovery stage
-(``flow/recover.tcl``) moves cells with setup slack above 15 ps at SS from SLVT
-to LVT and then from LVT to RVT. It works in groups with one timing update
+(``flow/recover.tcl``) moves cells with setup slack at SS above a margin from
+SLVT to LVT and then from LVT to RVT. It works in groups with one timing update
 each, and then one cell at a time for the cells that a group left. A move is
-taken back when the cell's own slack falls below 15 ps at SS, or a flip-flop's
-hold slack below 8 ps at FF. The twins share footprint and pins, so the
-routing stands. Clock buffers and clock gates keep their cells. The routed
-repair then mends the few paths whose clock arrival moved with the load of a
-swapped flip-flop. The stage takes about a minute a level and reports its
+taken back when the cell's own slack falls below the margin, or a flip-flop's
+hold slack below 8 ps at FF. The margin is 15 ps in the tile and 30 ps at the
+top. At the top the layout's timer reads the long clock paths to the feeders'
+registers up to 17 ps earlier than sign-off, and the feeders' paths into the
+tiles' write ports are the top's latest. The twins share footprint and pins, so the
+routing stands. A cell whose output carries a clock keeps its cell, so the
+clock trees keep one threshold voltage and their balance. The routed repair
+then mends the few paths whose clock arrival moved with the load of a swapped
+flip-flop. The stage takes about a minute a level and reports its
 swaps and the leakage before and after in ``build/LEVEL/reports``.
 
 Method

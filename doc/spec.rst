@@ -373,10 +373,12 @@ stream flags run only while a beat is in flight.
 
 Synthesis maps to RVT wherever the clock leaves room, and to LVT and SLVT only
 where a path needs them. After routing, a recovery stage moves every cell with
-setup slack above 15 ps at SS to the next higher threshold voltage, one step at
-a time, and takes back each move that leaves less or that leaves a flip-flop
-with less than 8 ps of hold slack at FF. Clock buffers and clock gates keep
-their cells, so the trees keep their balance.
+setup slack at SS above a margin to the next higher threshold voltage, one step
+at a time, and takes back each move that leaves less or that leaves a
+flip-flop with less than 8 ps of hold slack at FF. The margin is 15 ps in the
+tile and 30 ps at the top, where the layout's timer reads the long clock paths
+to the feeders' registers up to 17 ps earlier than sign-off. Clock buffers and
+clock gates keep their cells, so the trees keep their balance.
 
 Timing exceptions
 -----------------
