@@ -210,7 +210,7 @@ specification's corner.
      - The power check judges SS and prints TT beside it. Synthesis maps to
        RVT where the clock allows, and a recovery stage after routing moves
        cells with slack to higher threshold voltages. Leakage at SS fell to
-       2.16 mW.
+       2.51 mW.
      - ``make checks`` (power at SS and TT, leakage by threshold voltage),
        run records Power at the specified corner
    * - P2
@@ -230,7 +230,7 @@ specification's corner.
        delay eight free-running flip-flops and five gate inputs to the
        latency of the gated trees. They switch at idle.
      - low
-     - None in this release. Idle load meets its target without it (12.8% at
+     - None in this release. Idle load meets its target without it (14.0% at
        SS). Gating the feeders' registers above their existing gates
        deepened the top's tree by about 66 ps and missed timing by 197 ps.
      - ``make checks`` (power by unit and kind)

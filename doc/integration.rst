@@ -68,7 +68,7 @@ Placement
   halo around the macro. A halo at the chip has not been checked.
 - The pin shapes lie inside the M5 obstruction at the edge. The top reaches the
   tiles' pins through the same kind of abstract, and its routing passed DRC and
-  LVS in sign-off run 34.
+  LVS in sign-off run 46.
 
 Supply
 ------
@@ -76,7 +76,7 @@ Supply
 ``VDD`` and ``VSS`` are vertical M9 straps, 1.6 um wide at a pitch of 21.6 um,
 that run nearly the whole height of the macro. Each ``VDD`` strap lies 2.6 um
 east of a ``VSS`` strap (``flow/rainy_dtf_settings.tcl`` and the abstract of
-run 34). The number of straps and their extent are listed in the pin order. M9
+run 46). The number of straps and their extent are listed in the pin order. M9
 is closed between the straps, so the chip's grid must reach them from above
 through V9.
 
@@ -200,7 +200,8 @@ The macro has 20 chains. Chains 2k and 2k+1 run through tile k, chains 16 to
 18 through the top's core logic, and chain 19 through the ring. No chain mixes
 clocks. The ASAP7 scan flip-flop ``SDFH`` has only an inverting output, so a
 chain inverts its data when it holds an odd number of flip-flops. The lengths
-below come from ``make check-scan`` on the layouts signed off in run 34. ``make check-scan`` traces and shifts every chain and prints
+below come from ``make check-scan`` on the layouts signed off in run 46. ``make
+check-scan`` traces and shifts every chain and prints
 whether it inverts.
 
 ==========================  ==============  ==============  ===========
@@ -229,8 +230,8 @@ shift       ``scan_en`` held high, which also opens every clock gate. Every
 Layout checks
 -------------
 
-Sign-off run 34, on a clean checkout of c3325b8, passed DRC and LVS on the GDS
-of both levels, and the release runs 35 and 36 passed them again on the same
+Sign-off run 46, on a clean checkout of 20fcb86, passed DRC and LVS on the GDS
+of both levels, and the release runs 47 and 48 passed them again on the same
 layouts.
 
 ===========  ===========================================  ===========================================
@@ -238,7 +239,7 @@ check        tile                                         macro
 ===========  ===========================================  ===========================================
 DRC          0 violations of 258 rules, deck run on 36    0 violations of 258 rules, deck run on 200
              of 108 windows                               of 1,000 windows
-LVS          0 shorts, 0 of 47,441 nets open, 153 ports   0 shorts, 0 of 38,617 nets open, 251 ports
+LVS          0 shorts, 0 of 48,565 nets open, 153 ports   0 shorts, 0 of 38,438 nets open, 251 ports
              labelled                                     labelled, tile traced to its pins
 antenna      not run, the kit has no antenna rules        not run, the kit has no antenna rules
 ===========  ===========================================  ===========================================
@@ -247,7 +248,7 @@ antenna      not run, the kit has no antenna rules        not run, the kit has n
   cells' pins and extracted no device.
 - The DRC deck ran on a sample of windows, not on the whole die.
 - Markers of the deck's stock rules, which the kit's own blocks break too, are
-  reported and not judged (16,065 in 11 rules in the tile, 127,759 in 15 rules
+  reported and not judged (15,539 in 11 rules in the tile, 131,248 in 14 rules
   in the macro).
 - The SRAM has no layout in the kit and is an empty cell in the GDS. Sign-off
   took it as its LEF pins. Its layout must be merged at the chip, and DRC and
@@ -256,8 +257,11 @@ antenna      not run, the kit has no antenna rules        not run, the kit has n
 Known weaknesses
 ----------------
 
-- Seven mutants of the tile and four of the top survive (run 34). Each was
+- Seven mutants of the tile and four of the top survive (run 46). Each was
   traced; the list with the reason for each is in the README.
+- Setup slack at SS was spent on leakage. Sign-off read +12.1 ps in the tile
+  and +6.7 ps at the top (run 46), whose latest paths run from the feeders
+  into the tiles' write ports.
 - The bench checks the merge-interval field of the result word only against
   its upper bound of 32 cycles, because the specification states no lower
   bound, so a mutant that reports 1 cycle survives.

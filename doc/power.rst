@@ -9,7 +9,7 @@ eight times its value at the typical corner (TT, 0.7 V, 25 C), and at idle the
 macro draws mostly leakage, so the ratios to full load are hardest at SS. The
 same activity is read at TT as well, and those figures are given beside the
 SS ones. The figures below come from ``make checks`` in the sign-off run on a
-clean checkout of the release commit (run 44 in the run records). The standard
+clean checkout of the release commit (run 46 in the run records). The standard
 cells are given apart from the SRAMs, whose figures rest on a typical-only
 model and are estimates.
 
@@ -42,13 +42,13 @@ Results
 =========  ==============  ===============  ==============  ==============
 load       SS cells        share at SS      TT cells        share at TT
 =========  ==============  ===============  ==============  ==============
-full       28.38 mW        100%             32.99 mW        100%
-partial    8.55 mW         30.1% (max 35%)  7.98 mW         24.2%
-idle       3.86 mW         13.6% (max 15%)  2.08 mW         6.3%
+full       28.49 mW        100%             33.01 mW        100%
+partial    8.66 mW         30.4% (max 35%)  8.00 mW         24.2%
+idle       3.98 mW         14.0% (max 15%)  2.10 mW         6.4%
 =========  ==============  ===============  ==============  ==============
 
 The SRAMs add 2.09, 1.22 and 1.03 mW (estimates) at full, partial and idle
-load, at both corners. Leakage is 2.28 to 2.39 mW at SS and 0.25 to 0.26 mW at TT.
+load, at both corners. Leakage is 2.38 to 2.51 mW at SS and 0.27 to 0.28 mW at TT.
 
 By unit, with the tile's units summed over its eight instances:
 
@@ -62,10 +62,10 @@ tile tests                 8.327    2.171    0.405    10.196   2.306    0.041
 tile control               3.227    0.846    0.220    3.902    0.907    0.122
 tile SRAM interface        0.594    0.560    0.551    0.707    0.662    0.650
 tile configuration         0.327    0.099    0.030    0.377    0.090    0.003
-top feeders                1.338    0.952    0.869    1.272    0.765    0.658
-top input unit             0.283    0.128    0.088    0.326    0.127    0.076
-top collector              0.130    0.124    0.110    0.134    0.126    0.105
-top configuration          0.105    0.105    0.105    0.118    0.118    0.117
+top feeders                1.440    1.059    0.977    1.291    0.783    0.675
+top input unit             0.286    0.132    0.092    0.326    0.128    0.077
+top collector              0.134    0.129    0.115    0.135    0.127    0.105
+top configuration          0.106    0.106    0.106    0.118    0.118    0.118
 top ring                   0.012    0.012    0.012    0.008    0.008    0.008
 top resets                 0.016    0.016    0.016    0.019    0.019    0.019
 top clock to the tiles     0.110    0.110    0.110    0.136    0.136    0.136
@@ -76,10 +76,10 @@ By kind:
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-clock tree and gates       11.347   3.385    1.282    14.201   4.214    1.578
+clock tree and gates       11.347   3.384    1.282    14.201   4.214    1.578
 registers                  11.098   2.259    0.191    14.057   2.861    0.242
-logic                      3.661    0.532    0.000    4.479    0.651    0.000
-leakage                    2.277    2.370    2.390    0.250    0.257    0.258
+logic                      3.668    0.533    0.000    4.482    0.652    0.000
+leakage                    2.379    2.485    2.507    0.266    0.276    0.277
 =========================  =======  =======  =======  =======  =======  =======
 
 By threshold voltage, leakage at SS idle and cells, with the tiles summed:
@@ -87,9 +87,9 @@ By threshold voltage, leakage at SS idle and cells, with the tiles summed:
 =========  ==========  =========  ==========  =========
 Vt         tile mW     tile cells top mW      top cells
 =========  ==========  =========  ==========  =========
-RVT        0.530       285,480    0.063       27,251
-LVT        0.985       70,712     0.166       8,838
-SLVT       0.418       6,368      0.227       1,618
+RVT        0.530       285,480    0.061       26,265
+LVT        0.985       70,712     0.161       8,915
+SLVT       0.418       6,368      0.352       2,527
 =========  ==========  =========  ==========  =========
 
 At full load every tile draws 3.24 to 3.35 mW at SS. At partial load the two
