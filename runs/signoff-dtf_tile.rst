@@ -87,3 +87,39 @@ DRC, LVS                      pass        pass        pass
 
 ``lock`` has nothing to compare in a clone that has no locked limits beside
 it. It passed in run 32, in the working tree.
+
+Runs 42, 44, 46 and 47: release 1.1
+-----------------------------------
+
+Runs 42, 44 and 46 are ``make signoff`` with ``--record`` on clean checkouts
+of d28d07a, 4199207 and 20fcb86, and run 47 the release run on the layout of
+run 46. The tile of runs 44 and 46 is the same layout. Run 42's tree still had
+RVT clock buffers from the leakage recovery (run record Release 1.1). Run 46:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 939 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dtf_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Run 47, the release run, compared the figures with the record and passed in
+10 min 49 s::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dtf_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+============================  ==========  ==========  ==========
+figure                        run 42      run 46      run 47
+============================  ==========  ==========  ==========
+setup slack at SS (ps)        +12.1       +12.1       +12.1
+hold slack (ps)               +7.4        +11.4       +11.4
+clock skew (ps)               40.6        18.2        18.2
+synthesized cells             41,501      41,501      41,501
+die area (um2)                10,003      10,003      10,003
+mutants caught, all           27 of 30    27 of 30    27 of 30
+mutants caught, control       16 of 20    16 of 20    16 of 20
+lines, branches covered       99.7, 98.5  99.7, 98.5  99.7, 98.5
+power on the workload (mW)    5.76        5.78        5.78
+IR drop (%)                   0.15        0.16        0.16
+DRC, LVS                      pass        pass        pass
+============================  ==========  ==========  ==========

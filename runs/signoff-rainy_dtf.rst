@@ -106,3 +106,41 @@ worst inside the tile as well.
 The project's flat timing of the top with all eight tiles (``make checks``, run
 34) gave setup +12.3 ps at SS and hold +8.1 ps at FF. Tile and top together
 reached 0.65% on VDD and 0.75% on VSS against 2.5%.
+
+Runs 42, 44, 46 and 48: release 1.1
+-----------------------------------
+
+Runs 42, 44 and 46 are ``make signoff`` with ``--record`` on clean checkouts
+of d28d07a, 4199207 and 20fcb86, and run 48 the release run on the layout of
+run 46. Run 44 missed setup at SS by 0.45 ps from a feeder into a tile's
+write port and was stopped after its slack check. The top's leakage recovery
+keeps 30 ps since 20fcb86 (run record Release 1.1). Run 44, then run 46:
+
+::
+
+  FAIL  slack        35 of 36 items passed, 290 s
+          fail setup/func/SS: -0.000453 ns (at least 0), g_feeder[5].u_feeder.index[0]$_DFF_P_/QN to u_tile_5/wr_data[9]; 1 of 10635 endpoints miss, by 0.000453 ns in all
+  SIGNOFF PASS rainy_dtf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Run 48, the release run, read the tile's release verdict and the record and
+passed in 29 min 15 s::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rainy_dtf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+============================  ==============  ==============  ==============
+figure                        run 42          run 46          run 48
+============================  ==============  ==============  ==============
+setup slack at SS (ps)        +2.7            +6.7            +6.7
+hold slack (ps)               +7.2            +8.6            +8.6
+clock skew (ps)               52.3            17.2            17.2
+top's own cells               23,571          23,571          23,571
+die area (um2)                97,653          97,653          97,653
+mutants caught, all           27 of 30        27 of 30        27 of 30
+mutants caught, control       19 of 20        19 of 20        19 of 20
+lines, branches covered       99.8, 98.9      99.8, 98.9      99.8, 98.9
+power on the workload (mW)    48.4            48.7            48.7
+IR drop (%)                   0.50            0.50            0.50
+DRC, LVS                      pass            pass            pass
+============================  ==============  ==============  ==============

@@ -51,4 +51,25 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 34   rainy_dtf  sign-off      +16.8     0         +8.3       --        0      5,227       13-signoff-closure.rst
 35   dtf_tile   release       +22.0     0         +8.9       --        0      6,832       signoff-dtf_tile.rst
 36   rainy_dtf  release       +16.8     0         +8.3       --        0      5,227       signoff-rainy_dtf.rst
+37   both       power         --        --        --         --        --     --          14-power-at-ss.rst
+38   dtf_tile   final         +14.8     0         +10.4      --        0      7,060       14-power-at-ss.rst
+38   rainy_dtf  final         +13.1     0         +10.1      --        0      --          14-power-at-ss.rst
+39   dtf_tile   route         +17.6     0         +8.5       --        0      7,234       14-power-at-ss.rst
+39   dtf_tile   recovery      +14.2     0         +7.4       --        --     --          14-power-at-ss.rst
+39   rainy_dtf  recovery      +10.7     0         +9.3       --        --     --          14-power-at-ss.rst
+40   dtf_tile   final         +14.5     0         +12.2      --        0      --          14-power-at-ss.rst
+40   rainy_dtf  final         +11.8     0         +9.0       --        0      --          14-power-at-ss.rst
+41   dtf_tile   final         +10.2     0         +8.7       --        0      7,292       14-power-at-ss.rst
+41   rainy_dtf  final         +9.3      0         +8.1       --        0      85,393      14-power-at-ss.rst
+42   dtf_tile   sign-off      +12.1     0         +7.4       --        0      --          15-release-1.1.rst
+42   rainy_dtf  sign-off      +2.7      0         +7.2       --        0      --          15-release-1.1.rst
+43   dtf_tile   final         +15.0     0         +12.1      --        0      --          14-power-at-ss.rst
+43   rainy_dtf  final         +12.6     0         +8.3       --        0      --          14-power-at-ss.rst
+44   dtf_tile   sign-off      +12.1     0         +11.4      --        0      --          15-release-1.1.rst
+44   rainy_dtf  sign-off      -0.5      -0.5      --         --        --     --          15-release-1.1.rst
+45   rainy_dtf  sign-off      +6.7      0         +8.6       --        --     --          15-release-1.1.rst
+46   dtf_tile   sign-off      +12.1     0         +11.4      --        0      --          15-release-1.1.rst
+46   rainy_dtf  sign-off      +6.7      0         +8.6       --        0      --          15-release-1.1.rst
+47   dtf_tile   release       +12.1     0         +11.4      --        0      --          signoff-dtf_tile.rst
+48   rainy_dtf  release       +6.7      0         +8.6       --        0      --          signoff-rainy_dtf.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
