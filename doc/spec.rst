@@ -202,7 +202,60 @@ Every field except merge_interval follows from the constituents and the
 configuration alone. merge_interval is the tile's own measurement: the number
 of cycles between one merge's pair selection and the next, the first measured
 from the cycle in which the load's last nearest-neighbour search ended. The
-reference model leaves it out, and the testbench holds it to 32 at most.
+reference model leaves it out. Its value follows from the merge schedule
+below and from the number of slots loaded.
+
+Merge schedule
+~~~~~~~~~~~~~~
+
+A merge is counted from the cycle in which the tile's controller starts the
+pair selection (cycle 0). Every step has a fixed latency:
+
+=========  ==================================================================
+cycle      step
+=========  ==================================================================
+0 to 1     pair selection, the two stages of the minimum tree over the
+           slots' nearest-neighbour registers
+2          slot i is read, and the slots whose nearest neighbour was i or j
+           are marked for a rebuild
+3          slot j is read and the merge unit starts
+3 to 11    rebuild broadcasts, one a cycle, of every other valid slot (at
+           most SLOTS - 2 = 9), while the marked slots search again
+13         merged pt, eta, phi and pT^2 ready (10 cycles after the start)
+14         merged constituent broadcast to every slot
+21 to 23   neighbour updates and the merged slot's own search
+24         mass term ready, 21 cycles after the start, the last step of its
+           divide
+25         q written to the merged slot, and the loop is idle
+26         next pair selection
+=========  ==================================================================
+
+The mass term's divide is the longest step, so a merge interval is 4 + 21 + 1
+= 26 cycles: four cycles of selection and operand reads before the merge unit
+starts, 21 cycles until its mass term is ready, and one cycle to write it. The
+rebuild broadcasts end by cycle 12 and the broadcast of the merged constituent
+settles by cycle 23, both before cycle 24. No other state stretches a merge at
+SLOTS = 11. The result hand-off, the configuration broadcast and the feeder's
+SRAM writes wait for the loop or run beside it, and a core reset abandons the
+jet.
+
+With n slots loaded (n = min(constituents, SLOTS)), a jet has max(n - 2, 0)
+merges, and merge_interval reads:
+
+==============  ===============  ============================================
+slots loaded    merges           merge_interval
+==============  ===============  ============================================
+0 to 2          none             0
+3               1                1, the first interval only
+4 to 11         n - 2            26
+==============  ===============  ============================================
+
+The first interval of every jet is 1 cycle, because the pair selection starts
+in the cycle after the load's last search has ended. A jet closed by a framing
+error counts the constituents that arrived before the error. The testbench
+derives the expected field from this table for every jet and compares it with
+the result word, so the 32-cycle limit is held by the schedule and not by the
+tile's own counter alone.
 
 Event framing
 -------------
