@@ -118,11 +118,9 @@ phi, the pT^2 float, q = 0, a prong count (1 if charged, else 0) and a valid
 flag.
 
 SLOTS is the tile's sizing parameter. The range accepted is 8 to 18, and the
-SRAM's buffers of 16 words cap it at 16. It is set to 11, the value whose
-synthesized tile comes nearest the planned 38,000 cells (see the run record
-of the sizing). Each feeder therefore keeps the 11 hardest constituents of
-its jet, and words 16b + SLOTS to 16b + 15 of each SRAM buffer b are never
-written or read.
+SRAM's buffers of 16 words cap it at 16. It is set to 11 (see Sizing below).
+Each feeder therefore keeps the 11 hardest constituents of its jet, and words
+16b + SLOTS to 16b + 15 of each SRAM buffer b are never written or read.
 
 The nearest neighbour of slot a is the pair (distance, index) that is least,
 in the order (de, dm, index), over every other valid slot b. A slot with no
@@ -354,6 +352,37 @@ jet latency                            520 cycles, first beat at the pins to
 merge interval                         32 cycles
 event interval                         630 cycles, sustained
 =====================================  =====================================
+
+Sizing
+------
+
+SLOTS was chosen from the first synthesis of the complete tile, with LVT and
+SLVT cells: 11 slots gave 38,236 cells, nearest the planned 38,000 (10 slots
+gave 36,975 and 12 gave 40,115). A slot costs about 1,650 cells, and the rest
+of the tile about 19,700 whatever SLOTS is. The outline was derived from that
+synthesis and has not moved since.
+
+The tile is now larger at the same SLOTS. Synthesis maps to RVT wherever the
+clock leaves room, so that leakage at SS meets the power targets, and an RVT
+cell drives less than its LVT twin. Synthesis therefore adds buffers and
+larger cells to meet 712.7 ps. The clock gates added to the tile's ports for
+idle power are a few cells only.
+
+==========================  ============  ============  ===================
+level                       plan          LVT and SLVT  with RVT (now)
+==========================  ============  ============  ===================
+tile                        38,000        38,007        41,501
+top's own logic             22,000        22,965        23,571
+macro (8 tiles and top)     326,000       327,021       355,579
+==========================  ============  ============  ===================
+
+The counts are sign-off's, of the synthesized netlists at SLOTS = 11: release
+1.0 for LVT and SLVT, release 1.1 for RVT. The tile's 41,501 cells are 32,435
+RVT, 8,974 LVT and 92 SLVT. It is 9% over the plan and still fits the
+tile's outline, which the larger netlist places, routes and signs off in.
+SLOTS stays at 11, because one slot fewer would drop every jet's eleventh
+constituent to save cells that neither the outline, the timing nor the power
+targets need.
 
 Floorplan
 ---------
