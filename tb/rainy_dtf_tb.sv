@@ -31,6 +31,16 @@ module rainy_dtf_tb;
   localparam logic [159:0] RING_DEFAULTS = {20'h00000, 20'h0000A, 20'h1FFFF, 20'h00000,
                                             20'hFFFFF, 20'h00000, 20'hFFFFF, 20'h00000};
 
+  // MERGE SCHEDULE
+  // cycles of one merge, counted from its pair selection to the next
+  localparam int SELECT_STAGES = 2;       // minimum tree
+  localparam int OPERAND_READS = 2;       // slot i, then slot j as the merge unit starts
+  localparam int MASS_CYCLES = 21;        // merge start to the mass term
+  localparam int Q_WRITE_CYCLES = 1;
+  localparam int MERGE_CYCLES = SELECT_STAGES + OPERAND_READS + MASS_CYCLES + Q_WRITE_CYCLES;
+  localparam int FIRST_INTERVAL = 1;      // load's last search to the first pair selection
+  localparam int INTERVAL_CEILING = 63;
+
   // SEND STATES
   localparam int PENDING = 0;
   localparam int ACCEPTED = 1;
@@ -180,7 +190,7 @@ module rainy_dtf_tb;
   int         only_b;
   int         both_configs;
   int         last_unique_config;
-  int         merge_interval_max;
+  int         expected_interval_max;
   longint     first_latency_max;
   longint     last_cycles [$];
 
@@ -510,6 +520,22 @@ module rainy_dtf_tb;
 
   // RESULT CHECKS
 
+  // A jet of n loaded slots has n - 2 merges. The first interval is counted from the load's last
+  // search, and every later one spans a whole merge.
+  function automatic int scheduled_interval(input int constituents);
+    int loaded;
+    int merges;
+    int longest;
+    loaded = constituents < SLOTS ? constituents : SLOTS;
+    merges = loaded > 2 ? loaded - 2 : 0;
+    longest = 0;
+    if (merges >= 1)
+      longest = FIRST_INTERVAL;
+    if (merges >= 2 && MERGE_CYCLES > longest)
+      longest = MERGE_CYCLES;
+    return longest < INTERVAL_CEILING ? longest : INTERVAL_CEILING;
+  endfunction
+
   function automatic void take_drop();
     int found;
     found = -1;
@@ -548,6 +574,7 @@ module rainy_dtf_tb;
     int index;
     int size;
     int merge_interval;
+    int expected_interval;
     logic [2:0] matched;
     logic [2:0] old_only;
     logic [63:0] masked;
@@ -620,9 +647,17 @@ module rainy_dtf_tb;
                        send_origin[s], jet, s, jet));
     end
 
+    // size counts what arrived, so it is 0 for empty and missing jets and stops at a framing error
     merge_interval = int'(word[59:54]);
-    if (merge_interval > merge_interval_max)
-      merge_interval_max = merge_interval;
+    expected_interval = scheduled_interval(size);
+    if (expected_interval > expected_interval_max)
+      expected_interval_max = expected_interval;
+    if (merge_interval != expected_interval)
+      fail($sformatf("event %0d jet %0d in tile %0d (send %0d): merge_interval %0d, the merge schedule gives %0d for %0d constituents",
+                     send_origin[s], source_jet, jet, s, merge_interval, expected_interval, size));
+    if (expected_interval > MERGE_LIMIT)
+      fail($sformatf("event %0d jet %0d in tile %0d (send %0d): the merge schedule gives %0d cycles, above the limit of %0d",
+                     send_origin[s], source_jet, jet, s, expected_interval, MERGE_LIMIT));
     if (merge_interval > MERGE_LIMIT)
       fail($sformatf("event %0d jet %0d: merge_interval %0d", send_origin[s], jet, merge_interval));
     if (size < 3 && merge_interval != 0)
@@ -1031,7 +1066,7 @@ module rainy_dtf_tb;
     interval = (last_cycles[event_count - 1] - last_cycles[0] + event_count - 2) / (event_count - 1);
     $display("workload: load from %0.1f ns to %0.1f ns", load_start, $realtime);
     $display("FIGURE jet_latency_cycles %0d", first_latency_max);
-    $display("FIGURE merge_interval_cycles %0d", merge_interval_max);
+    $display("FIGURE merge_interval_cycles %0d", expected_interval_max);
     $display("FIGURE event_interval_cycles %0d", interval);
   endtask
 
@@ -1566,7 +1601,7 @@ module rainy_dtf_tb;
     only_b = 0;
     both_configs = 0;
     last_unique_config = CONFIG_A;
-    merge_interval_max = 0;
+    expected_interval_max = 0;
     first_latency_max = 0;
     ring_model = RING_DEFAULTS;
     ring_committed = RING_DEFAULTS;

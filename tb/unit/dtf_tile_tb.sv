@@ -7,6 +7,16 @@ module dtf_tile_tb #(
   localparam int STALL_LIMIT = 20000;
   localparam int INTERVAL_LIMIT = 32;
 
+  // MERGE SCHEDULE
+  // cycles of one merge, counted from its pair selection to the next
+  localparam int SELECT_STAGES = 2;       // minimum tree
+  localparam int OPERAND_READS = 2;       // slot i, then slot j as the merge unit starts
+  localparam int MASS_CYCLES = 21;        // merge start to the mass term
+  localparam int Q_WRITE_CYCLES = 1;
+  localparam int MERGE_CYCLES = SELECT_STAGES + OPERAND_READS + MASS_CYCLES + Q_WRITE_CYCLES;
+  localparam int FIRST_INTERVAL = 1;      // load's last search to the first pair selection
+  localparam int INTERVAL_CEILING = 63;
+
   localparam logic [3:0] CONFIG_WORD = 4'd1;
   localparam logic [3:0] JET = 4'd2;
   localparam logic [3:0] CONSTITUENT = 4'd3;
@@ -58,6 +68,7 @@ module dtf_tile_tb #(
   int          passed;
   int          failed;
   int          longest_interval;
+  int          longest_measured;
   int          longest_full_interval;
   longint      shortest_full_latency;
   longint      longest_full_latency;
@@ -74,6 +85,7 @@ module dtf_tile_tb #(
     passed = 0;
     failed = 0;
     longest_interval = 0;
+    longest_measured = 0;
     longest_full_interval = 0;
     shortest_full_latency = 0;
     longest_full_latency = 0;
@@ -137,18 +149,118 @@ module dtf_tile_tb #(
     end
   end
 
+  // MERGE MONITOR
+  // The controller's pair selections are timed on the bench's own cycle count. A jet's first
+  // interval starts at the last tree result written for its load.
+  int     measured_longest [$];
+  int     measured_merges [$];
+  int     measured_stray [$];       // first selection off the schedule, 0 for none
+  int     measured_stray_cycles [$];
+  bit     jet_selected;
+  int     jet_merges;
+  int     jet_longest;
+  int     jet_stray;
+  int     jet_stray_cycles;
+  longint last_search;
+  longint last_select;
+
+  initial begin
+    jet_selected = 1'b0;
+    jet_merges = 0;
+    jet_longest = 0;
+    jet_stray = 0;
+    jet_stray_cycles = 0;
+    last_search = -1;
+    last_select = -1;
+  end
+
+  always @(negedge clk) begin
+    if (reset_done) begin
+      if (dut.control.queue_pop) begin
+        jet_selected = 1'b0;
+        jet_merges = 0;
+        jet_longest = 0;
+        jet_stray = 0;
+        last_search = -1;
+      end
+      if (dut.tree_write != '0 && !jet_selected) begin
+        last_search = cycle;
+      end
+      if (dut.control.select_start) begin
+        int interval;
+        int scheduled;
+        scheduled = jet_selected ? MERGE_CYCLES : FIRST_INTERVAL;
+        if (jet_selected) begin
+          interval = int'(cycle - last_select);
+        end else if (last_search >= 0) begin
+          interval = int'(cycle - last_search);
+        end else begin
+          $display("FAIL cycle %0d: pair selection with no search of the load before it", cycle);
+          failed++;
+          interval = 0;
+        end
+        if (interval != scheduled && jet_stray == 0) begin
+          jet_stray = jet_merges + 1;
+          jet_stray_cycles = interval;
+        end
+        if (interval > longest_measured) begin
+          longest_measured = interval;
+        end
+        if (interval > jet_longest) begin
+          jet_longest = interval;
+        end
+        jet_merges++;
+        jet_selected = 1'b1;
+        last_select = cycle;
+      end
+      if (dut.tests_start) begin
+        measured_longest.push_back(jet_longest);
+        measured_merges.push_back(jet_merges);
+        measured_stray.push_back(jet_stray);
+        measured_stray_cycles.push_back(jet_stray_cycles);
+      end
+    end
+  end
+
+  function automatic int scheduled_interval(input int loaded);
+    int longest;
+    longest = 0;
+    if (loaded >= 3) begin
+      longest = FIRST_INTERVAL;
+    end
+    if (loaded >= 4 && MERGE_CYCLES > longest) begin
+      longest = MERGE_CYCLES;
+    end
+    return longest < INTERVAL_CEILING ? longest : INTERVAL_CEILING;
+  endfunction
+
   task automatic check_result(input logic [63:0] word);
     logic [63:0] expected;
     int          count;
     int          interval;
+    int          measured;
+    int          merges;
+    int          stray;
+    int          stray_cycles;
+    int          scheduled;
 
     if (expected_words.size() == 0) begin
       $display("FAIL cycle %0d: result %h without a jet", cycle, word);
       failed++;
       return;
     end
+    if (measured_longest.size() == 0) begin
+      $display("FAIL cycle %0d: result %h before the tests started", cycle, word);
+      failed++;
+      return;
+    end
     expected = expected_words.pop_front();
     count = expected_counts.pop_front();
+    measured = measured_longest.pop_front();
+    merges = measured_merges.pop_front();
+    stray = measured_stray.pop_front();
+    stray_cycles = measured_stray_cycles.pop_front();
+    scheduled = scheduled_interval(count);
     interval = int'(word[59:54]);
     received++;
     last_progress = cycle;
@@ -171,6 +283,21 @@ module dtf_tile_tb #(
       failed++;
     end else if (count > 2 && interval == 0) begin
       $display("FAIL jet %0d: no merge interval after %0d constituents", received - 1, count);
+      failed++;
+    end else if (merges != (count > 2 ? count - 2 : 0)) begin
+      $display("FAIL jet %0d (%0d constituents): %0d pair selections", received - 1, count, merges);
+      failed++;
+    end else if (interval != measured) begin
+      $display("FAIL jet %0d (%0d constituents): merge_interval %0d, longest measured interval %0d cycles",
+               received - 1, count, interval, measured);
+      failed++;
+    end else if (measured != scheduled) begin
+      $display("FAIL jet %0d (%0d constituents): longest measured interval %0d cycles, the merge schedule gives %0d",
+               received - 1, count, measured, scheduled);
+      failed++;
+    end else if (stray != 0) begin
+      $display("FAIL jet %0d (%0d constituents): pair selection %0d after %0d cycles, the merge schedule gives %0d",
+               received - 1, count, stray, stray_cycles, stray == 1 ? FIRST_INTERVAL : MERGE_CYCLES);
       failed++;
     end else begin
       passed++;
@@ -345,8 +472,8 @@ module dtf_tile_tb #(
       failed++;
     end
 
-    $display("%s: %0d jets, longest merge interval %0d (full jets %0d over %0d)",
-             vectors, handed, longest_interval, longest_full_interval, full_jets);
+    $display("%s: %0d jets, longest merge interval %0d (full jets %0d over %0d), longest measured %0d",
+             vectors, handed, longest_interval, longest_full_interval, full_jets, longest_measured);
     if (shortest_full_latency != 0) begin
       $display("%s: %0d-constituent jet into an idle tile, jet_valid to res_valid %0d to %0d cycles",
                vectors, SLOTS, shortest_full_latency, longest_full_latency);
