@@ -6,8 +6,9 @@ finding below came with a concrete failing case. The fixes are part of the
 specification, and each row names the test or run that covers it. Rows R1 to
 R11 come from the first review of the plan, rows C1 to C3 from a second one,
 rows L1 to L7 from a review of the closed layouts against the limits that
-joined at the RTL freeze, and rows P1 to P3 from a review of power at the
-specification's corner.
+joined at the RTL freeze, rows P1 to P3 from a review of power at the
+specification's corner, and row V1 from a review of the verification against
+the specification.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,18 @@ specification's corner.
        SS). Gating the feeders' registers above their existing gates
        deepened the top's tree by about 66 ps and missed timing by 197 ps.
      - ``make checks`` (power by unit and kind)
+   * - V1
+     - The result word's merge_interval field was checked only against its
+       upper bound of 32 cycles, and the bench's merge-interval figure was the
+       largest value of that field, so the design measured its own target. A
+       tile whose counter read 1 on every jet (tile mutant 102) passed every
+       check, and a counter that reads low would hide a merge loop slower
+       than 32 cycles.
+     - medium
+     - The specification gives the merge schedule and the field's value for
+       each number of loaded slots (0, 1 or 26 cycles). The bench derives
+       that value for every jet from the schedule, requires the field to
+       equal it, and reports its own figure. The tile's unit bench measures
+       every interval at the controller's pair selection.
+     - bench (every run at both levels), ``make unit`` (tile bench), tile
+       mutant 102 caught
