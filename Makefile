@@ -249,4 +249,5 @@ clean-flow:
 include tools/flow.mk
 include tools/sim.mk
 include mk/checks.mk
+include mk/proofs.mk
 include tools/equivalence.mk

@@ -25,6 +25,9 @@ run_step signoff-source-dtf_tile signoff run signoff/dtf_tile.toml --only lock,d
 run_step signoff-source-rainy_dtf signoff run signoff/rainy_dtf.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/rainy_dtf.source &
 
+# The mutant proofs run one at a time on one core, beside the flow.
+run_step mutant-proofs make proofs &
+
 # MODEL AND FLOW
 run_step model python3 -m pytest -q model
 run_step unit-benches make unit
@@ -39,7 +42,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in model unit-benches signoff-source-dtf_tile signoff-source-rainy_dtf flow-dtf_tile flow-rainy_dtf \
+for name in model unit-benches mutant-proofs signoff-source-dtf_tile signoff-source-rainy_dtf flow-dtf_tile flow-rainy_dtf \
             floorplan-targets early-dtf_tile early-rainy_dtf equivalence; do
     read -r verdict seconds < "build/test/$name.status"
     printf '%-4s  %-28s %5d s\n' "$verdict" "$name" "$seconds"

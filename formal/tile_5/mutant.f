@@ -1,0 +1,4 @@
+--library mutant
+mutant/dtf_clock_gate.sv
+mutant/dtf_multiplier.sv
+mutant/dtf_pe.sv
