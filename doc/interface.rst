@@ -68,6 +68,11 @@ event are returned in order even when several tiles finish together, and
 events are returned in the order they were accepted. Words of one event need
 not be contiguous.
 
+An empty jet needs no load and no merge, so its result has a fixed latency.
+When every earlier result word has left before the cycle in which the empty
+jet's beat is at the pins, its word is on ``out_valid`` exactly 24 cycles after
+that cycle. Otherwise it follows the earlier words in order.
+
 Configuration registers
 -----------------------
 

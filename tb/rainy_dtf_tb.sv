@@ -28,6 +28,7 @@ module rainy_dtf_tb;
   // in_first SLOTS - 4 cycles after that beat is decided before the last write, since out_drop
   // follows within four cycles. One cycle is kept as margin.
   localparam int REWRITE_GAP = SLOTS - 5;
+  localparam int EMPTY_LATENCY = 24;     // in_last of an empty jet to its result, with no result ahead of it
   localparam logic [159:0] RING_DEFAULTS = {20'h00000, 20'h0000A, 20'h1FFFF, 20'h00000,
                                             20'hFFFFF, 20'h00000, 20'hFFFFF, 20'h00000};
 
@@ -154,6 +155,7 @@ module rainy_dtf_tb;
   longint     last_beat_cycle;
   longint     last_first_cycle;
   longint     last_progress_cycle = 0;
+  longint     last_result_cycle = -1;
   longint     reset_rise_cycle;
   int         failures = 0;
   bit         watch_outputs = 0;
@@ -666,6 +668,13 @@ module rainy_dtf_tb;
 
     if (last !== (jet == JETS - 1))
       fail($sformatf("event %0d jet %0d: out_last is %b", send_origin[s], jet, last));
+
+    // an empty jet whose predecessors have all left by its beat has a fixed latency
+    if (size == 0 && expected_a === EMPTY && jet_cycle[s][jet] > last_result_cycle
+        && cycle - jet_cycle[s][jet] != EMPTY_LATENCY)
+      fail($sformatf("event %0d jet %0d in tile %0d (send %0d): empty jet's result %0d cycles after its beat, expected %0d",
+                     send_origin[s], source_jet, jet, s, cycle - jet_cycle[s][jet], EMPTY_LATENCY));
+    last_result_cycle = cycle;
 
     if (s == 0 && jet_cycle[s][jet] >= 0 && cycle - jet_cycle[s][jet] > first_latency_max)
       first_latency_max = cycle - jet_cycle[s][jet];
@@ -1286,6 +1295,36 @@ module rainy_dtf_tb;
     drain();
   endtask
 
+  // Events of eight empty jets, first with the jets spread so that each result leaves before the
+  // next jet arrives, then closer together, then back to back behind one another.
+  task automatic run_empty_jets();
+    int s;
+    int spacing [6] = '{40, 24, 6, 2, 1, 0};
+    foreach (spacing[g]) begin
+      wait_rule(1);
+      space_first_beats();
+      // a shift of JETS makes every jet of the send empty, whichever case event it names
+      s = new_send(0, 0, 0, 0, 0);
+      send_shift[s] = JETS;
+      for (int j = 0; j < JETS; j++) begin
+        if (j > 0)
+          idle_cycles(spacing[g]);
+        jet_cycle[s][j] = cycle;
+        drive_beat({j == 0, 1'b1, 2'b00, 128'h0});
+      end
+    end
+    for (int e = 0; e < 3; e++) begin
+      space_first_beats();
+      s = new_send(0, 0, 0, 0, 0);
+      send_shift[s] = JETS;
+      for (int j = 0; j < JETS; j++) begin
+        jet_cycle[s][j] = cycle;
+        drive_beat({j == 0, 1'b1, 2'b00, 128'h0});
+      end
+    end
+    drain();
+  endtask
+
   // Every event is sent once at each rotation, so every tile clusters every jet.
   task automatic run_ties();
     for (int rotation = 0; rotation < JETS; rotation++)
@@ -1703,7 +1742,10 @@ module rainy_dtf_tb;
       "full",
       "partial":       run_paced();
       "idle":          run_idle();
-      "close_events":  run_close();
+      "close_events":  begin
+        run_close();
+        run_empty_jets();
+      end
       "core_reset":    run_core_reset();
       "config_update": run_config_update();
       "ring_reset":    run_ring_reset();
