@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Proves that a mutant of the RTL changes no output of its harness: run_proof.sh NAME PATCH FOLDER [fail].
+# Proves that a mutant of the RTL changes no output of its harness:
+# run_proof.sh NAME PATCH FOLDER [pass|fail [TASK...]].
 # The proof passes only when sby exits 0 and every task's status reads PASS. With 'fail', the patch
 # is a bad twin that does change an output, and the run passes only when a task ends FAIL with a
-# counterexample, so an error or an undecided proof never counts.
+# counterexample, so an error or an undecided proof never counts. TASKs limit the run to the
+# harness's tasks that read the mutated unit.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,6 +12,7 @@ name=$1
 patch_file=$(realpath "$2")
 folder=$3
 expect=${4:-pass}
+shift $(( $# < 4 ? $# : 4 ))
 
 # ORIGINAL AND MUTANT SOURCES
 rm -rf "$folder"
@@ -17,12 +20,12 @@ mkdir -p "$folder/gold" "$folder/mutant"
 cp rtl/*.sv "$folder/gold/"
 cp rtl/*.sv "$folder/mutant/"
 patch --quiet --batch -d "$folder/mutant" -p2 < "$patch_file"
-cp formal/"$name"/* "$folder/"
+cp formal/common/* formal/"$name"/* "$folder/"
 
 # PROOF
 cd "$folder"
 set +e
-timeout 1800 sby -f "$name.sby" > sby.log 2>&1
+timeout 2700 sby -f "$name.sby" "$@" > sby.log 2>&1
 code=$?
 set -e
 verdicts=$(find . -mindepth 2 -maxdepth 2 -name status -exec sh -c 'head -n 1 "$1" | cut -d" " -f1' _ {} \; | sort | tr '\n' ' ')
