@@ -1,9 +1,11 @@
 # MUTANT PROOFS
 # Each proof shows that a surviving mutant of the sign-off draw changes no output of its
 # harness. Its bad twin, a nearby change that does alter an output, must end in a
-# counterexample in the same harness.
+# counterexample in the same harness. tile_99's twin runs only the task that reads the
+# mutated tree, since its controller task alone takes about 13 minutes.
 PROOF_DIR := build/proofs
-PROOFS := tile_5
+PROOFS := tile_99 tile_5 tile_21 tile_27 tile_110 top_6
+BAD_TASKS_tile_99 := tree
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS))
 
@@ -11,4 +13,4 @@ proofs: $(addprefix proof-,$(PROOFS))
 
 $(addprefix proof-,$(PROOFS)): proof-%:
 	scripts/run_proof.sh $* tests/cases/mutants/$*.patch $(PROOF_DIR)/$*
-	scripts/run_proof.sh $* tests/cases/mutants/$*_bad.patch $(PROOF_DIR)/$*_bad fail
+	scripts/run_proof.sh $* tests/cases/mutants/$*_bad.patch $(PROOF_DIR)/$*_bad fail $(BAD_TASKS_$*)

@@ -25,8 +25,8 @@ run_step signoff-source-dtf_tile signoff run signoff/dtf_tile.toml --only lock,d
 run_step signoff-source-rainy_dtf signoff run signoff/rainy_dtf.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/rainy_dtf.source &
 
-# The mutant proofs run one at a time on one core, beside the flow.
-run_step mutant-proofs make proofs &
+# The mutant proofs run two at a time beside the flow, tile_99 alone for most of it.
+run_step mutant-proofs make -j 2 proofs &
 
 # MODEL AND FLOW
 run_step model python3 -m pytest -q model
