@@ -7,8 +7,8 @@ specification, and each row names the test or run that covers it. Rows R1 to
 R11 come from the first review of the plan, rows C1 to C3 from a second one,
 rows L1 to L7 from a review of the closed layouts against the limits that
 joined at the RTL freeze, rows P1 to P3 from a review of power at the
-specification's corner, and row V1 from a review of the verification against
-the specification.
+specification's corner, and rows V1 and V2 from a review of the verification
+against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +250,14 @@ the specification.
        every interval at the controller's pair selection.
      - bench (every run at both levels), ``make unit`` (tile bench), tile
        mutant 102 caught
+   * - V2
+     - No check fixed the cycle of any result word, because the interface
+       notes bounded latency only. A feeder that handed an empty jet over one
+       cycle late (top mutant 104) moved that jet's word by one cycle and
+       passed every check.
+     - low
+     - An empty jet needs no load or merge, so the interface notes give its
+       latency: with no earlier word still to leave, 24 cycles from its beat
+       to its word. The bench checks it on every such jet, and
+       ``close_events`` sends events of eight empty jets.
+     - bench (every run at both levels), top mutant 104 caught
