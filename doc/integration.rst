@@ -257,14 +257,12 @@ antenna      not run, the kit has no antenna rules        not run, the kit has n
 Known weaknesses
 ----------------
 
-- Seven mutants of the tile and four of the top survive (run 46). Each was
-  traced; the list with the reason for each is in the README.
+- Sign-off's mutant check reports six survivors of the tile and three of the
+  top (run 55). Six of them are proved to change no output. Tile 105 and top
+  2 and 25 rest on traces only, and the README gives the reason for each.
 - Setup slack at SS was spent on leakage. Sign-off read +12.1 ps in the tile
-  and +6.7 ps at the top (run 46), whose latest paths run from the feeders
+  and +6.7 ps at the top (runs 46 and 55), whose latest paths run from the feeders
   into the tiles' write ports.
-- The bench checks the merge-interval field of the result word only against
-  its upper bound of 32 cycles, because the specification states no lower
-  bound, so a mutant that reports 1 cycle survives.
 - The input unit's refusal flag has no reset, so an event in the first cycle
   after ``rst_n`` rises still raises ``out_drop``.
 - Verilator 5.046 runs the kit's flip-flop models out of order where a

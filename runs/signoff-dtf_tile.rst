@@ -123,3 +123,34 @@ power on the workload (mW)    5.76        5.78        5.78
 IR drop (%)                   0.15        0.16        0.16
 DRC, LVS                      pass        pass        pass
 ============================  ==========  ==========  ==========
+
+Release 1.2
+-----------
+
+Run 55 is ``make signoff`` on a fresh clone of 7836c18 beside the locked
+limits, so ``lock`` ran and passed. The layout is that of run 46, and only the
+bench changed. Run 56, the release run, passed in 27 min 39 s beside a CI
+run::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1230 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+============================  ==========  ==========  ==========
+figure                        run 46      run 55      run 56
+============================  ==========  ==========  ==========
+setup slack at SS (ps)        +12.1       +12.1       +12.1
+hold slack (ps)               +11.4       +11.4       +11.4
+synthesized cells             41,501      41,501      41,501
+mutants caught, all           27 of 30    27 of 30    27 of 30
+mutants caught, control       16 of 20    17 of 20    17 of 20
+lines, branches covered       99.7, 98.5  99.7, 98.5  99.7, 98.5
+merge interval (cycles)       26          26          26
+power on the workload (mW)    5.78        5.78        5.78
+DRC, LVS                      pass        pass        pass
+============================  ==========  ==========  ==========
+
+The merge interval of runs 55 and 56 is the bench's own figure from the merge
+schedule, that of run 46 the largest value of the design's field.
+
