@@ -232,7 +232,8 @@ Layout checks
 
 Sign-off run 46, on a clean checkout of 20fcb86, passed DRC and LVS on the GDS
 of both levels, and the release runs 47 and 48 passed them again on the same
-layouts.
+layouts. Release 1.2 (7836c18) rebuilt the same layouts, and runs 55 to 57
+passed DRC and LVS on them again.
 
 ===========  ===========================================  ===========================================
 check        tile                                         macro

@@ -144,3 +144,34 @@ power on the workload (mW)    48.4            48.7            48.7
 IR drop (%)                   0.50            0.50            0.50
 DRC, LVS                      pass            pass            pass
 ============================  ==============  ==============  ==============
+
+Release 1.2
+-----------
+
+Run 55 is ``make signoff`` on a fresh clone of 7836c18 beside the locked
+limits, so ``lock`` ran and passed. The layouts are those of run 46, and only
+the bench changed. Run 57, the release run, read the tile's release verdict
+and the record and passed in 39 min 50 s beside a CI run::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1287 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rainy_dtf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+============================  ==============  ==============  ==============
+figure                        run 46          run 55          run 57
+============================  ==============  ==============  ==============
+setup slack at SS (ps)        +6.7            +6.7            +6.7
+hold slack (ps)               +8.6            +8.6            +8.6
+top's own cells               23,571          23,571          23,571
+mutants caught, all           27 of 30        27 of 30        27 of 30
+mutants caught, control       19 of 20        20 of 20        20 of 20
+lines, branches covered       99.8, 98.9      99.8, 98.9      99.8, 98.9
+power on the workload (mW)    48.7            48.7            48.7
+DRC, LVS                      pass            pass            pass
+============================  ==============  ==============  ==============
+
+Top mutant 104 is caught in runs 55 and 57 by the bench run ``close_events``,
+which checks the fixed latency of an empty jet's result.
+

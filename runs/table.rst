@@ -72,4 +72,16 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 46   rainy_dtf  sign-off      +6.7      0         +8.6       --        0      --          15-release-1.1.rst
 47   dtf_tile   release       +12.1     0         +11.4      --        0      --          signoff-dtf_tile.rst
 48   rainy_dtf  release       +6.7      0         +8.6       --        0      --          signoff-rainy_dtf.rst
+49   dtf_tile   mutants       --        --        --         --        --     --          16-release-1.2.rst
+50   rainy_dtf  mutants       --        --        --         --        --     --          16-release-1.2.rst
+51   dtf_tile   bench         --        --        --         --        --     --          16-release-1.2.rst
+52   both       bench         --        --        --         --        --     --          16-release-1.2.rst
+53   rainy_dtf  bench         --        --        --         --        --     --          16-release-1.2.rst
+54   both       proofs        --        --        --         --        --     --          16-release-1.2.rst
+55   dtf_tile   sign-off      +12.1     0         +11.4      --        0      --          16-release-1.2.rst
+55   rainy_dtf  sign-off      +6.7      0         +8.6       --        0      --          16-release-1.2.rst
+56   dtf_tile   release       +12.1     0         +11.4      --        0      --          signoff-dtf_tile.rst
+57   rainy_dtf  release       +6.7      0         +8.6       --        0      --          signoff-rainy_dtf.rst
+58   rainy_dtf  trace         --        --        --         --        --     --          16-release-1.2.rst
+59   dtf_tile   trace         --        --        --         --        --     --          16-release-1.2.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

@@ -10,20 +10,27 @@ own logic along the south edge.
 
 ![routed macro](runs/rainy_dtf_routed.png)
 
-Release 1.1 is commit 20fcb86. It holds the power targets at the
-specification's corner, SS 0.63 V 100 C, where release 1.0 (c3325b8, tag
-v1.0) read partial load at 41.9% and idle load at 28.4% of full load, against
-27.3% and 10.2% at TT. Synthesis now maps to RVT wherever the clock leaves
-room, a recovery stage after routing moves cells with setup slack to higher
-threshold voltages, and the tile's ports and the input unit stop their clocks
-while no request is in flight. On a clean checkout of 20fcb86, `make signoff`
-rebuilt both levels to GDS and signed both off (run 46): `dtf_tile` and
-`rainy_dtf` with its eight tiles each gave SIGNOFF PASS, and every check of
-the project's own passed. The release runs on the same layouts (`signoff run
-signoff/NAME.toml --release`, runs 47 and 48) gave SIGNOFF PASS at both
-levels. Later commits add run records and documents only. Nothing stands in
-`signoff/pending`. Tag v1.0 still builds: `make all` on a clean clone of it
-built both levels to GDS and their views.
+Release 1.2 is commit 7836c18. It changes no RTL, constraint or layout
+script of release 1.1 (20fcb86, tag v1.1), so both levels rebuild to the same
+layouts with the same figures. It closes gaps in verification. The bench
+derives the merge-interval field of every result word from the
+specification's merge schedule and reports its own figure, it checks the fixed
+latency of an empty jet's result, and six of the surviving mutants are proved
+unobservable (`make proofs`). On a clean checkout of 7836c18 beside the locked
+limits, `make signoff` rebuilt both levels to GDS and signed both off (run
+55): `dtf_tile` and `rainy_dtf` with its eight tiles each gave SIGNOFF PASS,
+`lock` included, and every check of the project's own passed. The release
+runs on the same layouts (`signoff run signoff/NAME.toml --release`, runs 56
+and 57) gave SIGNOFF PASS at both levels. Later commits add two trace scripts, the
+unfinished proof of top mutant 2, run records and documents. Nothing stands in
+`signoff/pending`.
+
+Release 1.1 holds the power targets at the specification's corner, SS 0.63 V
+100 C, where release 1.0 (c3325b8, tag v1.0) read partial load at 41.9% and
+idle load at 28.4% of full load. Synthesis maps to RVT wherever the clock
+leaves room, a recovery stage after routing moves cells with setup slack to
+higher threshold voltages, and the tile's ports and the input unit stop their
+clocks while no request is in flight.
 
 ## Status
 
@@ -33,28 +40,28 @@ that involve the SRAM rest on its typical-only model and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 46 and 47 (release), 20fcb86 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 46 and 48 (release), 20fcb86 |
-| core clock, tile | 712.7 ps at SS, hold at SS and FF | setup +12.1 ps, hold +11.4 ps | run 46, 20fcb86 |
-| core clock, top | 712.7 ps at SS, hold at SS and FF | setup +6.7 ps, hold +8.6 ps | run 46, 20fcb86 |
-| flat timing, top with tiles | no negative slack | setup +11.3 ps at SS, hold +8.3 ps at FF | run 46 (`make checks`), 20fcb86 |
-| tile cells | about 38,000 | 41,501 at SLOTS = 11, 9% over with RVT synthesis | run 46, 20fcb86 |
-| top's own cells | about 22,000 | 23,571 | run 46, 20fcb86 |
-| jet latency, 16 constituents | 520 cycles | 302 cycles | run 46 (bench `workload`), 20fcb86 |
-| merge interval | 32 cycles | 26 cycles | run 46 (bench `workload`), 20fcb86 |
-| event interval, sustained | 630 cycles | 274 cycles | run 46 (bench `workload`), 20fcb86 |
-| idle power | at most 15% of full load | 14.0% of 28.49 mW at SS (6.4% of 33.01 mW at TT) | run 46 (`make checks`), 20fcb86 |
-| two 8-constituent jets an event | at most 35% of full load | 30.4% at SS (24.2% at TT) | run 46 (`make checks`), 20fcb86 |
-| flip-flops behind clock gates | at least 90% | 99.8% | run 46 (`make checks`), 20fcb86 |
-| SLVT cells | at most 35% | 2.2% | run 46 (`make checks`), 20fcb86 |
-| static IR drop, tile and top | 2.5% per rail | VDD 0.62% (tile 0.15% + top 0.48%), VSS 0.66% (tile 0.16% + top 0.50%) | run 46 (`make checks`), 20fcb86 |
-| die | at most 98,000 um2, about 2.5:1, long edge south | 492.480 x 198.288 um, 97,653 um2, 2.48:1 | run 46, 20fcb86 |
-| tile | at most 10,050 um2, 68% at the start | 115.776 x 86.400 um, 10,003 um2, 68% | run 46, 20fcb86 |
-| top's strip | 62% at the start | 14.04 um at 62% | run 46, 20fcb86 |
-| channels between tiles | at most 10 um | 8.64 and 9.72 um | run 46, 20fcb86 |
-| pins | south edge, inputs west of outputs, recorded order | as recorded in `doc/pin_order.rst` | `make check-floorplan`, 20fcb86 |
-| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 46, 20fcb86 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 80%, top 90% and 95% | run 46, 20fcb86 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 55 and 56 (release), 7836c18 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 55 and 57 (release), 7836c18 |
+| core clock, tile | 712.7 ps at SS, hold at SS and FF | setup +12.1 ps, hold +11.4 ps | run 55, 7836c18 |
+| core clock, top | 712.7 ps at SS, hold at SS and FF | setup +6.7 ps, hold +8.6 ps | run 55, 7836c18 |
+| flat timing, top with tiles | no negative slack | setup +11.3 ps at SS, hold +8.3 ps at FF | run 55 (`make checks`), 7836c18 |
+| tile cells | about 38,000 | 41,501 at SLOTS = 11, 9% over with RVT synthesis | run 55, 7836c18 |
+| top's own cells | about 22,000 | 23,571 | run 55, 7836c18 |
+| jet latency, 16 constituents | 520 cycles | 302 cycles | run 55 (bench `workload`), 7836c18 |
+| merge interval | 32 cycles | 26 cycles, from the bench's schedule and equal to every jet's field | run 55 (bench `workload`), 7836c18 |
+| event interval, sustained | 630 cycles | 274 cycles | run 55 (bench `workload`), 7836c18 |
+| idle power | at most 15% of full load | 14.0% of 28.49 mW at SS (6.4% of 33.01 mW at TT) | run 55 (`make checks`), 7836c18 |
+| two 8-constituent jets an event | at most 35% of full load | 30.4% at SS (24.2% at TT) | run 55 (`make checks`), 7836c18 |
+| flip-flops behind clock gates | at least 90% | 99.8% | run 55 (`make checks`), 7836c18 |
+| SLVT cells | at most 35% | 2.2% | run 55 (`make checks`), 7836c18 |
+| static IR drop, tile and top | 2.5% per rail | VDD 0.62% (tile 0.15% + top 0.48%), VSS 0.66% (tile 0.16% + top 0.50%) | run 55 (`make checks`), 7836c18 |
+| die | at most 98,000 um2, about 2.5:1, long edge south | 492.480 x 198.288 um, 97,653 um2, 2.48:1 | run 55, 7836c18 |
+| tile | at most 10,050 um2, 68% at the start | 115.776 x 86.400 um, 10,003 um2, 68% | run 55, 7836c18 |
+| top's strip | 62% at the start | 14.04 um at 62% | run 55, 7836c18 |
+| channels between tiles | at most 10 um | 8.64 and 9.72 um | run 55, 7836c18 |
+| pins | south edge, inputs west of outputs, recorded order | as recorded in `doc/pin_order.rst` | `make check-floorplan` (CI run), c424a3c |
+| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 55, 7836c18 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 85%, top 90% and 100%; six more survivors proved unobservable | run 55, 7836c18; `make proofs` (run 54) |
 
 Full, partial and idle load are defined in the specification (Power): one
 event every 630 cycles of eight 16-constituent jets, of two 8-constituent jets
@@ -70,31 +77,33 @@ against 8.08 mW in release 1.0 (run records Power at the specified corner).
 - Setup slack was spent on leakage. The recovery stage keeps 15 ps at SS in
   the tile's flow and 30 ps at the top's, whose timer reads the long clock
   paths to the feeders up to 17 ps earlier than sign-off. Sign-off read the
-  tile at +12.1 ps and the top at +6.7 ps (run 46).
+  tile at +12.1 ps and the top at +6.7 ps (runs 46 and 55).
 - The tile's ungated clock tree holds about forty buffers in chains that
   delay its free-running flip-flops and gate inputs to the latency of the
   gated trees. They switch at idle (design review item P3).
-- Seven mutants of the tile survive (run 46), the same as in run 34, each
-  traced in a simulation with the mutant applied by hand:
-  - mutant 102 corrupts the merge-interval field of the result word
-    (`res_data[59:54]` reads 1 instead of 26 on every jet with two or more
-    merges). The bench checks that field only against its upper bound of 32
-    cycles, because the specification states no lower bound. A lower bound of
-    22 cycles for jets of four or more constituents, which the merge unit's
-    21-cycle division sets, would catch it. This is open.
-  - mutants 5 and 105 (slot 10's tree key bit, slot 9's offered flag) changed
-    no result word in any bench run or in 60,000 tie-heavy jets of a
-    register-level emulation. The third nearest-neighbour mutant, in slot 7,
-    is now caught by the bench run `ties`.
-  - mutants 21 and 110 keep a divider's `running` flag set, which never brings
-    its count to the finishing value without a start. Mutant 27 drops a bit of
-    the phi divider's range test that no operand reaches (at most 67,072,002,
-    below 2^26). Mutant 99 leaves the min tree's first stage unclocked during
-    reset, and every reader samples it only after a start.
-- Four mutants of the top survive (run 46), the same as in run 34. Each was
-  traced and changes no port: a q register's reset-time gate enable, an
-  unreachable saturation threshold of the phi divider, an extra rebuild pass
-  that only costs power, and a one-cycle later hand-over of an empty jet.
+- Three mutants that sign-off's check reports as survivors have neither a
+  killing test nor a proof, only a trace (run record Release 1.2):
+  - tile mutant 105 (slot 9 is never offered a tree result) changed no output
+    in any cycle of 22,334 jets run beside the original tile
+    (`scripts/trace_tile_105.sh`). The invariant that makes the offer
+    redundant spans all eleven slots and was not proved.
+  - top mutant 2 (slot 1's q in tile 6 is not cleared during reset) can take
+    the slot's stale q into the controller's first operand register during a
+    core reset in the load phase, which the earlier reason for it missed. That
+    register is cleared at the next reset edge. Whether the tests unit carries
+    the value to a port was not proved. Every output of the macro was equal
+    at every core clock edge of the eleven bench runs
+    (`scripts/trace_top.sh`).
+  - top mutant 25 (an invalid slot taken as affected) adds a rebuild pass that
+    ends within the merge schedule and that only the invalid slot captures.
+    Every output was equal at every core clock edge of the eleven bench runs.
+- Tile mutants 5, 21, 27, 99 and 110 and top mutant 6 are proved unobservable
+  (`make proofs`), each with its bad twin caught. The proofs hold `scan_en`
+  low. Tile 5 assumes the interface rule that a jet counts at most 11
+  constituents, proved of the feeder. Tile 21, 27 and 110 and top 6 start
+  from zeros, as sign-off's check does. Tile 99 takes reads of slots 11 to 15,
+  which the RTL leaves undefined, as 0. Sign-off's mutant figures count none
+  of these proofs.
 - The input unit's refusal flag has no reset, so that an event in the first
   cycle after `rst_n` rises still raises `out_drop`. The four-state run shows
   no unknown control output after reset.
@@ -120,9 +129,10 @@ It runs the reference model's tests, sign-off's checks of the sources, the
 bench, its coverage and its mutants at both levels, the flow at full size
 through detailed routing at both levels, the floorplan and scan targets,
 sign-off's early checks of each placed level, the unit benches (`make unit`),
-and the proof that each routed netlist equals the RTL. A run of `.ci/run` on a
-clean clone of db1fe83 with an empty home folder passed all ten steps in
-20 min 17 s on this machine's 15 cores, beside a sign-off run. `make all` builds both
+the proofs of the mutants (`make proofs`), and the proof that each routed
+netlist equals the RTL. A run of `.ci/run` on a clean clone of c424a3c with an
+empty home folder passed all eleven steps in 35 min 50 s on this machine's 15
+cores, beside a release sign-off run, the proofs taking 18 min 30 s of it. `make all` builds both
 levels to GDS and their views, `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
 mode), and `make signoff` rebuilds everything and runs the whole sign-off of
@@ -140,9 +150,10 @@ step. Build results are never committed.
 | --- | --- |
 | `doc/` | specification, interface, floorplan, integration notes, pin order, port timing, power, review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, unit benches, SRAM model |
+| `tb/` | top-level testbench, unit benches, SRAM model, the side-by-side bench of a mutant trace |
+| `formal/` | proofs that surviving mutants change no output, one folder each, and their shared models |
 | `model/` | bit-exact reference model, its tests and the vector generator |
-| `tests/cases/` | vectors written by the model and the tile vector generator, and the gate-level ordering case |
+| `tests/cases/` | vectors written by the model and the tile vector generator, the gate-level ordering case, and the mutants and bad twins as patches |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | layout stages and their settings |
 | `scripts/` | the project's own checks, the document tables and the regression driver |
