@@ -150,13 +150,14 @@ step. Build results are never committed.
 | --- | --- |
 | `doc/` | specification, interface, floorplan, integration notes, pin order, port timing, power, review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, unit benches, SRAM model, the side-by-side bench of a mutant trace |
+| `tb/` | top-level testbench, unit benches, SRAM model, and the benches of the mutant traces |
 | `formal/` | proofs that surviving mutants change no output, one folder each, and their shared models |
 | `model/` | bit-exact reference model, its tests and the vector generator |
 | `tests/cases/` | vectors written by the model and the tile vector generator, the gate-level ordering case, and the mutants and bad twins as patches |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | layout stages and their settings |
-| `scripts/` | the project's own checks, the document tables and the regression driver |
+| `scripts/` | the project's own checks, the document tables, the regression driver, and the proof and trace runners |
+| `mk/` | make rules of the project's own checks and of the mutant proofs |
 | `signoff/` | sign-off configurations and locked limits |
 | `tools/` | tool-specific make rules and scripts, versions and tool notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
