@@ -32,6 +32,16 @@ define pnr
   || { grep -m 20 'ERROR\|Error' build/$(1)/$(3).log; exit 1; }
 endef
 
+# extract LEVEL STAGE
+# OpenROAD's extractor reads the stage's DEF as sign-off does (flow/extract.tcl).
+EXTRACT := openroad -threads $(THREADS) -exit -no_splash
+define extract
+@echo "$(1): $(2) parasitics"
+@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=build/$(1)/$(2).def EXTRACT_SPEF=build/$(1)/$(2).spef \
+  $(EXTRACT) -log build/$(1)/$(2)_spef.log flow/extract.tcl > /dev/null 2>&1 \
+  || { grep -m 20 'ERROR\|Error' build/$(1)/$(2)_spef.log; exit 1; }
+endef
+
 # TILE
 build/$(TILE)/synth.v: build/$(TILE)/synth.key
 	$(call synth,$(TILE),$(TILE_RTL),constraints/$(TILE).func.sdc)
@@ -59,6 +69,16 @@ build/$(TILE)/recover.odb: build/$(TILE)/recover.key
 
 build/$(TILE)/final.odb: build/$(TILE)/final.key
 	$(call pnr,$(TILE),flow/final.tcl,final)
+
+build/$(TILE)/route.spef: build/$(TILE)/route_spef.key
+	$(call extract,$(TILE),route)
+
+build/$(TILE)/final.spef: build/$(TILE)/final_spef.key
+	$(call extract,$(TILE),final)
+
+build/$(TILE)/final_report.txt: build/$(TILE)/final_report.key
+	$(call pnr,$(TILE),flow/final_report.tcl,final_report)
+	@cp build/$(TILE)/reports/final_summary.txt $@
 
 build/$(TILE)/congestion.rpt: build/$(TILE)/congestion.key
 	$(call pnr,$(TILE),flow/congestion.tcl,congestion)
@@ -99,6 +119,16 @@ build/$(TOP)/recover.odb: build/$(TOP)/recover.key
 
 build/$(TOP)/final.odb: build/$(TOP)/final.key
 	$(call pnr,$(TOP),flow/final.tcl,final)
+
+build/$(TOP)/route.spef: build/$(TOP)/route_spef.key
+	$(call extract,$(TOP),route)
+
+build/$(TOP)/final.spef: build/$(TOP)/final_spef.key
+	$(call extract,$(TOP),final)
+
+build/$(TOP)/final_report.txt: build/$(TOP)/final_report.key
+	$(call pnr,$(TOP),flow/final_report.tcl,final_report)
+	@cp build/$(TOP)/reports/final_summary.txt $@
 
 $(TOP_VIEWS) &: build/$(TOP)/views.key
 	$(call pnr,$(TOP),flow/views.tcl,views_ss,SS)
