@@ -33,8 +33,8 @@ setting = $(shell sed -n 's/^set $(2) {\{0,1\}\([^}]*\)}\{0,1\}$$/\1/p' flow/$(1
 
 all: tile top
 
-tile: gds-tile views-tile
-top: gds-top views-top
+tile: gds-tile views-tile final-tile
+top: gds-top views-top final-top
 
 synth-tile: build/$(TILE)/synth.v
 floorplan-tile: build/$(TILE)/floorplan.odb
@@ -44,7 +44,7 @@ cts-tile: build/$(TILE)/cts.odb
 grt-tile: build/$(TILE)/grt.odb
 route-tile: build/$(TILE)/route.odb
 recover-tile: build/$(TILE)/recover.odb
-final-tile: build/$(TILE)/final.odb
+final-tile: build/$(TILE)/final_report.txt
 gds-tile: build/$(TILE)/final.gds
 views-tile: $(TILE_VIEWS)
 congestion-tile: build/$(TILE)/congestion.rpt
@@ -57,7 +57,7 @@ cts-top: build/$(TOP)/cts.odb
 grt-top: build/$(TOP)/grt.odb
 route-top: build/$(TOP)/route.odb
 recover-top: build/$(TOP)/recover.odb
-final-top: build/$(TOP)/final.odb
+final-top: build/$(TOP)/final_report.txt
 gds-top: build/$(TOP)/final.gds
 views-top: $(TOP_VIEWS)
 congestion-top: build/$(TOP)/congestion.rpt
@@ -87,10 +87,16 @@ build/$(TILE)/grt.key: build/$(TILE)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/grt.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/route.key: build/$(TILE)/grt.odb FORCE
 	@$(STAMP) $@ $< flow/route.tcl flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
-build/$(TILE)/recover.key: build/$(TILE)/route.odb FORCE
-	@$(STAMP) $@ $< flow/recover.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/route_spef.key: build/$(TILE)/route.odb FORCE
+	@$(STAMP) $@ build/$(TILE)/route.def flow/extract.tcl flow/$(TILE)_settings.tcl
+build/$(TILE)/recover.key: build/$(TILE)/route.odb build/$(TILE)/route.spef FORCE
+	@$(STAMP) $@ $< build/$(TILE)/route.spef flow/recover.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/final.key: build/$(TILE)/recover.odb FORCE
-	@$(STAMP) $@ $< flow/final.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+	@$(STAMP) $@ $< flow/final.tcl flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+build/$(TILE)/final_spef.key: build/$(TILE)/final.odb FORCE
+	@$(STAMP) $@ build/$(TILE)/final.def flow/extract.tcl flow/$(TILE)_settings.tcl
+build/$(TILE)/final_report.key: build/$(TILE)/final.odb build/$(TILE)/final.spef FORCE
+	@$(STAMP) $@ $< build/$(TILE)/final.spef flow/final_report.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/gds.key: build/$(TILE)/final.def FORCE
 	@$(STAMP) $@ $< flow/gds.py $(CELL_LAYOUTS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
 build/$(TILE)/views.key: build/$(TILE)/final.odb build/$(TILE)/final.spef FORCE
@@ -119,10 +125,16 @@ build/$(TOP)/grt.key: build/$(TOP)/cts.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/grt.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/route.key: build/$(TOP)/grt.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/route.tcl flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
-build/$(TOP)/recover.key: build/$(TOP)/route.odb $(TILE_VIEWS) FORCE
-	@$(STAMP) $@ $< $(TILE_VIEWS) flow/recover.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/route_spef.key: build/$(TOP)/route.odb build/$(TILE)/$(TILE).lef FORCE
+	@$(STAMP) $@ build/$(TOP)/route.def build/$(TILE)/$(TILE).lef flow/extract.tcl flow/$(TOP)_settings.tcl
+build/$(TOP)/recover.key: build/$(TOP)/route.odb build/$(TOP)/route.spef $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< build/$(TOP)/route.spef $(TILE_VIEWS) flow/recover.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/final.key: build/$(TOP)/recover.odb $(TILE_VIEWS) FORCE
-	@$(STAMP) $@ $< $(TILE_VIEWS) flow/final.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/final.tcl flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+build/$(TOP)/final_spef.key: build/$(TOP)/final.odb build/$(TILE)/$(TILE).lef FORCE
+	@$(STAMP) $@ build/$(TOP)/final.def build/$(TILE)/$(TILE).lef flow/extract.tcl flow/$(TOP)_settings.tcl
+build/$(TOP)/final_report.key: build/$(TOP)/final.odb build/$(TOP)/final.spef $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $< build/$(TOP)/final.spef $(TILE_VIEWS) flow/final_report.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 # The top's GDS takes the tile's whole, so the tile's layout is part of its key.
 build/$(TOP)/gds.key: build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef FORCE
 	@$(STAMP) $@ build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef flow/gds.py \
@@ -158,7 +170,8 @@ check-floorplan: build/$(TILE)/place.def build/$(TOP)/place.def
 	python3 scripts/check_floorplan.py --level $(TOP) --def build/$(TOP)/place.def
 
 build/%/place.def: build/%/place.odb ;
-build/%/final.def build/%/final.spef build/%/final.v build/%/final.sdc: build/%/final.odb ;
+build/%/final.def build/%/final.v build/%/final.sdc: build/%/final.odb ;
+build/%/route.def: build/%/route.odb ;
 
 # GDS
 # KLayout streams the routed DEF with the kit's layer map and takes every cell's layout from

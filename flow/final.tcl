@@ -26,12 +26,3 @@ write_db build/$level/final.odb
 write_def build/$level/final.def
 write_verilog -remove_cells $fill_cells build/$level/final.v
 write_sdc build/$level/final.sdc
-
-# EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$level/final.spef
-read_spef build/$level/final.spef
-
-set stage final
-source flow/report_stage.tcl
-source flow/report_clock.tcl

@@ -1,12 +1,16 @@
 set corners {SS FF}
 source flow/setup.tcl
 read_db build/$level/route.odb
+
+# The recovery times the routed wires as sign-off extracts them (flow/extract.tcl), read ahead
+# of the constraints so that the port budgets take the extracted arrivals. The swaps keep every
+# wire as it is.
+read_spef build/$level/route.spef
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
 set rules $platform/rcx_patterns.rules
-hook_extract_for_timing $rules
 
 set reports build/$level/reports
 file mkdir $reports
@@ -203,6 +207,10 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "recovery round $round: [llength $late] cells went back"
 }
 
+# Slack on the extracted wires once the swaps are done, ahead of the routed repair.
+set recovered_setup [worst_slack -max -scene SS]
+set recovered_hold [worst_slack -min -scene FF]
+
 set swaps [open $reports/recover_swaps.txt w]
 dict for {inst lower} $swapped_cells {
     puts $swaps "[get_full_name $inst] [get_property $inst ref_name] [get_name $lower]"
@@ -211,14 +219,22 @@ close $swaps
 
 # TIMING REPAIR ON EXTRACTED WIRES
 # The routed repair mends what the swaps moved on paths of their own, mostly hold on the
-# shift paths where the clock's arrival changed by a few ps.
-hook_routed_repair $setup_margin $hold_margin $rules $route_time_limit
+# shift paths where the clock's arrival changed by a few ps. It judges its rounds on the
+# router's own extraction, which differs from sign-off's, so it runs only where sign-off's
+# extraction shows a miss: setup below 0, hold below the margin, or a slew or load limit.
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "after the swaps: setup %.1f ps, hold %.1f ps, %d slew or load violations" \
+    $recovered_setup $recovered_hold $limit_violations]
+if {$recovered_setup < 0 || $recovered_hold < $hold_margin || $limit_violations > 0} {
+    hook_routed_repair $setup_margin $hold_margin $rules $route_time_limit
+}
 
 # RESULT
 set leakage_after [standard_cell_leakage SS $reports/recover_power_after.txt]
 set counts_after [vt_counts]
 set summary [open $reports/recover_leakage.txt w]
 puts $summary [format "standard-cell leakage at SS %.3f mW before, %.3f mW after" $leakage_before $leakage_after]
+puts $summary [format "after the swaps, on sign-off's extraction: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or load violations" $recovered_setup $recovered_hold $limit_violations]
 foreach vt {R L SL} {
     puts $summary [format "%-3s cells %7d before %7d after" $vt [dict get $counts_before $vt] [dict get $counts_after $vt]]
 }
