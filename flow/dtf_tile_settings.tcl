@@ -44,6 +44,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30 ;# ps
+set clock_group_offsets {}
+# Gate sizes by the number of registers behind a gate: up to 12, 24, 40, and more
+set clock_gate_sizes {12 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 40 ICGx4_ASAP7_75t_L 100000 ICGx5_ASAP7_75t_L}
 
 # TIMING REPAIR
 set setup_margin 10 ;# ps
@@ -51,7 +54,7 @@ set hold_margin 8 ;# ps
 set route_entry_slack -50 ;# ps, worst setup slack at SS that detailed routing may start from
 
 # LEAKAGE RECOVERY
-set recovery_setup_margin 15 ;# ps at SS
+set recovery_setup_margin 15 ;# ps at SS: 10 ps kept at sign-off, 4.0 ps taken back after the swaps, 0.2 ps of timers' difference (doc/spec.rst)
 set recovery_hold_margin 8 ;# ps at FF
 
 # FILL

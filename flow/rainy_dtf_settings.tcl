@@ -57,6 +57,14 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30 ;# ps
+# Clock groups (doc/floorplan.rst, Clock trees): the registers ahead of the blocks' flip-flops
+# by the lead's delay; those that capture from the blocks, and those of them on port paths, and
+# those that launch into the blocks, offset from there at SS in ps
+set clock_lead_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set clock_group_offsets {write 6 read 5 read_ports 20}
+set clock_offset_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Gate sizes by the number of registers behind a gate: up to 12, 24, 40, and more
+set clock_gate_sizes {12 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 40 ICGx4_ASAP7_75t_L 100000 ICGx5_ASAP7_75t_L}
 
 # TIMING REPAIR
 set setup_margin 10 ;# ps
@@ -64,7 +72,7 @@ set hold_margin 8 ;# ps
 set route_entry_slack -50 ;# ps, worst setup slack at SS that detailed routing may start from
 
 # LEAKAGE RECOVERY
-set recovery_setup_margin 30 ;# ps at SS, with room for the timers' difference on the long clock paths to the feeders
+set recovery_setup_margin 17 ;# ps at SS: 15 ps kept at sign-off, 1.4 ps taken back after the swaps, 0.2 ps of timers' difference (doc/spec.rst)
 set recovery_hold_margin 8 ;# ps at FF
 
 # FILL
