@@ -120,7 +120,7 @@ build/$(TOP)/place.key: build/$(TOP)/scan.odb $(TILE_VIEWS) FORCE
 build/$(TOP)/congestion.key: build/$(TOP)/place.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/congestion.tcl flow/strip_usage.py flow/$(TOP)_settings.tcl flow/$(TOP)_outline.tcl $(FLOW_COMMON)
 build/$(TOP)/cts.key: build/$(TOP)/place.odb $(TILE_VIEWS) FORCE
-	@$(STAMP) $@ $< $(TILE_VIEWS) flow/cts.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/cts.tcl flow/clock_groups.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/grt.key: build/$(TOP)/cts.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/grt.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/route.key: build/$(TOP)/grt.odb $(TILE_VIEWS) FORCE
