@@ -405,19 +405,6 @@ def cycles_of(bit, kind, constraints):
 
 
 # MARGINS
-def clock_transition(point):
-    for variable in CLOCK_TRANSITION:
-        if variable in point:
-            return point[variable]
-    return None
-
-
-def insertion(table, transition, worst):
-    if transition is None:
-        return worst(value for _, value in table.points())
-    return table.at(transition)
-
-
 # Entries of a delay table with its load axis read at one load
 def at_load(table, load):
     if LOAD not in table.variables:
@@ -437,11 +424,10 @@ def at_load(table, load):
     return found
 
 
-def evaluate(direction, arcs, clock, budget, constraints, cycles):
+def evaluate(direction, arcs, mean, budget, constraints, cycles):
     period = constraints["period"] * cycles
     setup_uncertainty = constraints["uncertainty"]["setup"]
     hold_uncertainty = constraints["uncertainty"]["hold"]
-    late, early = clock["max_clock_tree_path"], clock["min_clock_tree_path"]
     result = {}
     if direction == "input":
         setups = [point for table in arcs["setup_rising"] for point in table.points()]
@@ -449,13 +435,11 @@ def evaluate(direction, arcs, clock, budget, constraints, cycles):
         if setups:
             result["setup"] = max(value for _, value in setups)
             result["setup_margin"] = min(
-                period - setup_uncertainty - budget["max"] - value - insertion(late, clock_transition(point), max)
-                for point, value in setups)
+                period - setup_uncertainty - budget["max"] - value - mean for _, value in setups)
         if holds:
             result["hold"] = max(value for _, value in holds)
             result["hold_margin"] = min(
-                insertion(early, clock_transition(point), min) + budget["min"] - value - hold_uncertainty
-                for point, value in holds)
+                mean + budget["min"] - value - hold_uncertainty for _, value in holds)
     else:
         delays = [entry for table in arcs["rising_edge"] for entry in at_load(table, constraints["load"])]
         if delays:
@@ -463,11 +447,9 @@ def evaluate(direction, arcs, clock, budget, constraints, cycles):
             result["latest"] = max(value for _, value in delays) * slow
             result["earliest"] = min(value for _, value in delays) * fast
             result["setup_margin"] = min(
-                period - setup_uncertainty - budget["max"] + insertion(late, clock_transition(point), min)
-                - value * slow for point, value in delays)
+                period - setup_uncertainty - budget["max"] + mean - value * slow for _, value in delays)
             result["hold_margin"] = min(
-                value * fast - insertion(early, clock_transition(point), max) - budget["min"] - hold_uncertainty
-                for point, value in delays)
+                value * fast - mean - budget["min"] - hold_uncertainty for _, value in delays)
             result["table_latest"] = max(value for table in arcs["rising_edge"] for _, value in table.points()) * slow
     return result
 
@@ -511,6 +493,24 @@ def digest(path):
 
 
 # ONE LEVEL
+# Mean clock arrival at the level's own registers, by corner, from the final clock report
+REPORT_ROW = re.compile(r"^(\S+)\s+(SS|FF|TT)\s+registers\s+\d+\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s*$")
+
+
+def read_means(path):
+    if not pathlib.Path(path).is_file():
+        raise Failure(f"{path}: clock report not found")
+    means = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = REPORT_ROW.match(line)
+        if match and match.group(1) == CLOCK:
+            means[match.group(2)] = float(match.group(4))
+    missing = [corner for corner in CORNERS if corner not in means]
+    if missing:
+        raise Failure(f"{path}: no mean arrival of {CLOCK} at {', '.join(missing)}")
+    return means
+
+
 def level_section(level, build, constraint_dir, exceptions):
     constraints = read_constraints(level, constraint_dir, exceptions)
     core = core_clock_variable(level, constraint_dir)
@@ -518,6 +518,8 @@ def level_section(level, build, constraint_dir, exceptions):
     for path in views.values():
         if not pathlib.Path(path).is_file():
             raise Failure(f"{path}: view not found")
+    report = f"{build}/{level}/reports/final_clock.txt"
+    means = read_means(report)
 
     # Ports in the order of their budgets
     directions = read_view_ports(views["SS"], level)
@@ -557,10 +559,10 @@ def level_section(level, build, constraint_dir, exceptions):
             if set(budget) != {"max", "min"}:
                 raise Failure(f"{constraints['files'][1]}: {bit} lacks a -max or -min {direction} delay")
             cycles = cycles_of(bit, direction, constraints)
-            figures = evaluate(direction, found, clock_arcs[CLOCK], budget, constraints, cycles)
+            figures = evaluate(direction, found, means[corner], budget, constraints, cycles)
             results[(corner, bit)] = (direction, dict(budget, cycles=cycles), figures)
-    return {"level": level, "constraints": constraints, "views": views, "clocks": clocks,
-            "order": order, "bits": bits, "results": results, "largest_load": largest_load}
+    return {"level": level, "constraints": constraints, "views": views, "clocks": clocks, "means": means,
+            "report": report, "order": order, "bits": bits, "results": results, "largest_load": largest_load}
 
 
 def read_view_ports(path, level):
@@ -600,11 +602,13 @@ def render_level(section):
                     cells.append(span([value for _, value in arcs[kind].points()]))
                 else:
                     cells.append("--")
+            cells.append(f"{section['means'][corner]:.1f}" if name == CLOCK else "--")
             clock_rows.append(cells)
     lines += paragraph("Insertion delay of the rising clock edge, from an ideal edge to the largest transition "
-                       "of the view at the clock pin, and the least period of the view:")
+                       "of the view at the clock pin, the least period of the view, and the mean arrival M "
+                       f"at the registers from ``{section['report']}``:")
     lines += table(["clock", "corner", "min_clock_tree_path (ps)", "max_clock_tree_path (ps)",
-                    "minimum_period (ps)"], clock_rows)
+                    "minimum_period (ps)", "M (ps)"], clock_rows)
     lines.append("")
 
     inputs, outputs, silent = [], [], []
@@ -681,13 +685,16 @@ def document(sections, command):
                     "them to the delay arcs of any cell. Setup and hold are checks and are taken as they stand.")
     lines.append("")
     lines += paragraph("The margins are found as below, with T the clock period times the cycles of a "
-                       "multicycle path. Each table entry is paired with the insertion delay at its own "
-                       "clock transition, and the least margin over every entry and every bit is given.")
+                       "multicycle path and M the mean clock arrival at the level's own registers at the "
+                       "corner, from the final stage's clock report, which is where the budgets count from. "
+                       "The least margin over every table entry and every bit is given. The view's "
+                       "min_clock_tree_path and max_clock_tree_path span the earliest and the latest "
+                       "register, which at the top lie apart on purpose (floorplan notes, Clock trees).")
     lines += table(["check", "margin"], [
-        ["input setup", "T - setup uncertainty - max budget - setup - max_clock_tree_path"],
-        ["input hold", "min_clock_tree_path + min budget - hold - hold uncertainty"],
-        ["output setup", "T - setup uncertainty - max budget + max_clock_tree_path - latest"],
-        ["output hold", "earliest - min_clock_tree_path - min budget - hold uncertainty"],
+        ["input setup", "T - setup uncertainty - max budget - setup - M"],
+        ["input hold", "M + min budget - hold - hold uncertainty"],
+        ["output setup", "T - setup uncertainty - max budget + M - latest"],
+        ["output hold", "earliest - M - min budget - hold uncertainty"],
     ])
     lines.append("")
     exceptions = sorted({path for section in sections for *_, path in section["constraints"]["cycles"]})
