@@ -7,8 +7,9 @@ specification, and each row names the test or run that covers it. Rows R1 to
 R11 come from the first review of the plan, rows C1 to C3 from a second one,
 rows L1 to L7 from a review of the closed layouts against the limits that
 joined at the RTL freeze, rows P1 to P3 from a review of power at the
-specification's corner, and rows V1 and V2 from a review of the verification
-against the specification.
+specification's corner, rows V1 and V2 from a review of the verification
+against the specification, and rows K1 to K3 from a review of the clock
+structure of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,42 @@ against the specification.
        to its word. The bench checks it on every such jet, and
        ``close_events`` sends events of eight empty jets.
      - bench (every run at both levels), top mutant 104 caught
+   * - K1
+     - The layout's timer read the launch clock of the top's feeder path at
+       442.9 ps and sign-off at 459.6 ps, over twelve stages, so the top's
+       recovery kept a guard of 30 ps and still left +6.7 ps at sign-off
+       against +12.4 ps in the flow.
+     - medium
+     - The timers agree within 0.2 ps on the same parasitics; the router's
+       extractor reads 27 to 47% less coupling on the top's clock nets than
+       sign-off's. The flow now extracts each routed level with sign-off's
+       extractor and the kit's cut resistances, and the recovery and the final
+       reports read that SPEF ahead of the constraints. The recovery margins
+       follow from the slack each level keeps (specification, Power).
+     - run 61 (SPEF equal to sign-off's), runs 65, 67 and 71 (flow and
+       sign-off slack equal within 0.2 ps on register paths; port paths up
+       to 1.6 ps apart)
+   * - K2
+     - The top's tree balanced all 4,486 registers to the tiles' flip-flops,
+       about 430 ps at SS, although the registers alone need 249 ps, and the
+       feeders' control registers launched into the tiles' write ports with
+       6.7 ps to spare while the tiles' paths into the feeders had 55 ps.
+     - medium
+     - Registers are grouped by their paths to the tiles: those that capture
+       from the tiles stay on the tiles' time, those that launch into them
+       lead by 24 ps, and the rest by 30 ps, built by a lead that the builder
+       balances and that comes out after the tree (floorplan notes, Clock
+       trees).
+     - runs 66 to 69, run 71 (top setup +15.7 ps at sign-off, mean
+       insertion 395 ps against 429 ps). Open: flat timing reads the input
+       port path to the pin gate at -2.19 ps, since the macro's mean lies on
+       the tiles' time (run 71)
+   * - K3
+     - The tile's stage gates are ICGx1 and needed two levels of buffers below
+       most of them; the tile's registers sat at 252 ps at SS in up to nine
+       stages, which the top's registers then had to match.
+     - low
+     - Each clock gate that drives registers alone is sized to their number
+       before the tree (ICGx2 to ICGx5). The tile's insertion fell to 239 ps
+       with one stage less and 124 clock buffers fewer.
+     - run 62 (tree trials), runs 69 and 71

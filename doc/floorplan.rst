@@ -268,35 +268,142 @@ BUFx16f root, with clock wires estimated as M5 and a skew limit of 30 ps
 (``flow/cts.tcl``). The SRAM's clock pins are each driven by a clock gate of
 their own, which the tree builder balances as a gated branch of the register
 tree, so the SRAM is clocked with its flip-flops and not on a tree of its own.
-
-At the top the tiles are sinks whose insertion delay is taken from their
-timing views, which are written from the routed tile with its tree propagated.
-The top's tree therefore reaches a tile's clock pin about one tile insertion
-before the top's own registers. Routed clock wires are slower than the
-builder's estimate, so the tree is evened out again on the global routes
-(``flow/grt.tcl``).
-
 After the tree the constraints are read again with ``::clock_tree_built`` set,
 so every port budget counts from the registers' mean clock arrival, and both
-corners (SS and FF) are repaired for setup and hold.
+corners (SS and FF) are repaired for setup and hold. Routed clock wires are
+slower than the builder's estimate, so the tree is evened out again on the
+global routes (``flow/grt.tcl``).
 
-=========================  ======  ==============  ==============
-sinks                      corner  mean (ps)       spread (ps)
-=========================  ======  ==============  ==============
-tile registers             SS      245.8           15.9
-tile registers             FF      144.3           14.9
-top registers, ``clk``     SS      428.3           42.1
-top registers, ``clk``     FF      254.9           36.4
-tile pins, at the top      SS      200.2           30.0
-tile pins, at the top      FF      122.0           17.1
-top registers, ring_clk    SS      195.9           7.4
-=========================  ======  ==============  ==============
+Clock gates
+^^^^^^^^^^^
 
-A pin's latency is taken midway between its early and late arrival, and the
-spread is that of all sinks of the clock. With the views' insertion delay the
-tiles' flip-flops are clocked 17.7 ps (SS) and 11.4 ps (FF) after the mean of
-the top's registers (runs 29 and 31). ``flow/report_clock.tcl`` writes these figures for every
-stage into ``build/LEVEL/reports/STAGE_clock.txt``.
+The RTL instantiates every clock gate at the smallest size, ICGx1. Before the
+tree, a gate that drives registers alone takes the size that its number of
+registers asks for: ICGx2 up to 12, ICGx3 up to 24, ICGx4 up to 40 and ICGx5
+above. An ICGx1 needed two levels of buffers below it for most of the tile's
+stage gates, and a larger gate needs one. In the tile this took the registers'
+mean insertion delay at SS from 251.9 ps to 239.2 ps, the deepest branch from
+nine stages to eight, and the clock buffers from 555 to 431 (run 69 against
+release 1.2, both on sign-off's extraction). The gates keep their function and
+pins, so the netlist stays equal to the RTL. Two other ways were tried on the
+tile and dropped (run 62): gates driving their registers with no buffer below
+them left slews of up to 1 ns and 206 ps of skew, and gates of ICGx5 with no
+buffer below up to 24 registers left 99 ps of slew at SS.
+
+The tile's ungated branch feeds five flip-flops and the clock pins of three
+gates (the SRAM's write and read gates and the port gate), behind 14 buffers
+that delay them to the gated trees' latency (15 in release 1.2). Three of the
+flip-flops (``ack_in``, ``reset_port_n`` and ``reset_delay[0]``) and the port
+gate's registers take the tile's ports, which the port-skew limit holds within
+35.6 ps of the mean. ``reset_delay[1]`` and ``reset_delay[2]`` release the
+resets and launch the root gate's enable, and the SRAM's gates clock the SRAM;
+a latency of their own for these was not tried. The root gate's enable is launched by
+``reset_delay[2]`` and the port flags, about 200 ps after the gate's clock pin,
+and it meets setup at SS with 137 ps to spare (79.8 ps in release 1.2), so it
+needs no gate lower in the tree. The builder's own option to copy gates lower
+in the tree made no copy.
+
+The top's clock groups
+^^^^^^^^^^^^^^^^^^^^^^
+
+With the tiles taken off the clock, the builder clocks the top's 4,486
+registers at 249 ps at SS in six to eight stages (run 63). The tiles' flip-flops
+lie one tile insertion behind the tiles' pins, about 430 ps at SS, and a
+single balance brings every register of the top to them. Which registers can
+be clocked apart from the tiles follows from the slacks between the groups,
+taken on the routed layout of release 1.2 with sign-off's extraction at SS
+(worst path of each pair, after repair):
+
+====================================================  ==========
+launch to capture                                     setup (ps)
+====================================================  ==========
+feeders' control registers to the tiles' write ports  6.7
+input stages to the feeders' entries                  15.9
+input flags to the tiles                              22.1
+tiles to the collector's link registers               19.2
+collector's link registers among themselves           22.2
+feeders' control registers to the input's registers   34.4
+collector's link to its ungated registers             45.5
+tiles to the feeders' ungated registers               55.3
+feeders' ungated registers to their control           91.1
+collector's output registers to ``out_*``             57.7
+input's ungated registers to ``out_*``                16.3
+====================================================  ==========
+
+A short tree with the top's registers far ahead of the tiles fails at once:
+the collector's link registers capture from the tiles with 19 ps to spare,
+and the feeders' ungated registers with 55 ps. Clocking those two on the
+tiles' time instead moves the difference onto the links' paths into the
+collector's ungated registers (45.5 ps), which drive ``out_*`` and so stay
+within 35.6 ps of the mean. The lead of the other registers over the tiles is
+therefore bounded at about 40 ps. Shifting the groups against these slacks, as
+they stood before this release's repair, the worst of them is best at 21.9 ps
+with the tiles 20 ps behind the leading registers, and 15.5 ps with them 30 ps
+behind, against 6.7 ps for one balance. The larger lead is built, since every
+picosecond of it comes off the insertion delay of 4,200 registers, and the
+repair after the tree mends the paths into the collector's ungated registers:
+
+==============================================================  ================
+group                                                           offset at SS
+==============================================================  ================
+registers that capture from the tiles, not on port paths (read) behind by 5 ps
+registers that launch into the tiles (write)                    ahead by 24 ps
+every other register of ``clk``                                 ahead by 30 ps
+==============================================================  ================
+
+taking the tiles' flip-flops as the reference. The tree script finds the
+groups by their paths (``flow/clock_groups.tcl``): the write group is every
+register in the fan-in of the tiles' data inputs, the read group every
+register in the fan-out of their data outputs that is not on a path of a data
+port, and a group extends to every register behind the same gates. The lead
+is built by two BUFx2 cells ahead of each gate and ungated register of the
+leading groups while the tree is built: the builder counts their delay and
+clocks those registers that much earlier, and they are taken out once the
+tree stands. The offsets of the write and read groups are then built at each
+of their gates and ungated nets, by the gate size or the buffers whose added
+delay at SS comes closest. The ring's registers keep ``ring_clk``'s own tree.
+
+Run 67 built the lead at 31.7 ps; the write and read offsets came to 2.0 and
+0.5 ps, since one buffer adds at least 12 ps and the gate sizes a few.
+Sign-off then read the top at +15.7 ps of setup and +10.8 ps of hold (run 71),
+against +6.7 ps and +8.6 ps.
+
+The lead has a cost that the top's sign-off does not see. Flat, the port
+budgets count from the mean arrival over the whole macro, which the tiles'
+59,840 registers hold on the tiles' time (440.4 ps at SS), while the top's own
+registers, the port registers among them, lie about 45 ps ahead of it. The
+path from ``in_valid`` into the input unit's pin gate, +15.7 ps at the top's
+sign-off, reads -2.19 ps flat (run 71), so flat timing across the hierarchy
+fails. Keeping the registers that take the data inputs on the tiles' time
+(run 72) moved the whole tree later and cost 8 ps of setup. The port
+registers need a place that suits both references: near the top's own mean
+for the outputs and near the macro's mean for the inputs, within the port-skew
+limit of each.
+
+Figures
+^^^^^^^
+
+On sign-off's extraction, at SS, release 1.2 against the layouts of run 69
+(runs 60 and 71):
+
+=====================================  ================  ================
+                                       release 1.2       release 1.3
+=====================================  ================  ================
+tile registers, mean (spread)          251.9 (18.2)      239.2 (15.9)
+tile registers, stages                 8 to 9            7 to 8
+tile clock buffers                     555               431
+top registers, ``clk``, mean (spread)  428.6 (17.2)      395.2 (74.5)
+top registers, stages, mean            11.0 to 12.2      10.7 to 12.8
+tiles' clock pins at the top           179.2             186.9
+top registers, ``ring_clk``            239.9             231.2
+top clock buffers                      289               315
+clock power, tiles and top, TT (mW)    15.01             14.03
+=====================================  ================  ================
+
+The top's spread holds its offsets: the leading groups lie 30 to 40 ps ahead
+of the read group. A pin's latency is taken midway between its early and late
+arrival. ``flow/report_clock.tcl`` writes these figures for every stage into
+``build/LEVEL/reports/STAGE_clock.txt``.
 
 Routing
 -------

@@ -42,33 +42,35 @@ Results
 =========  ==============  ===============  ==============  ==============
 load       SS cells        share at SS      TT cells        share at TT
 =========  ==============  ===============  ==============  ==============
-full       28.49 mW        100%             33.01 mW        100%
-partial    8.66 mW         30.4% (max 35%)  8.00 mW         24.2%
-idle       3.98 mW         14.0% (max 15%)  2.10 mW         6.4%
+full       27.16 mW        100%             31.79 mW        100%
+partial    8.24 mW         30.3% (max 35%)  7.92 mW         24.9%
+idle       3.80 mW         14.0% (max 15%)  2.32 mW         7.3%
 =========  ==============  ===============  ==============  ==============
 
 The SRAMs add 2.09, 1.22 and 1.03 mW (estimates) at full, partial and idle
-load, at both corners. Leakage is 2.38 to 2.51 mW at SS and 0.27 to 0.28 mW at TT.
+load, at both corners. Leakage is 2.01 to 2.10 mW at SS and 0.21 to 0.22 mW at TT.
+The figures are those of run 73, on the layouts of ef8387e; release 1.2 read
+28.49 mW, 30.4% and 14.0% at SS.
 
 By unit, with the tile's units summed over its eight instances:
 
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-tile PEs                   6.671    1.714    0.830    7.330    1.176    0.084
-tile min tree              0.726    0.262    0.182    0.691    0.124    0.026
-tile merge unit            6.516    1.447    0.335    7.771    1.420    0.034
-tile tests                 8.327    2.171    0.405    10.196   2.306    0.041
-tile control               3.227    0.846    0.220    3.902    0.907    0.122
-tile SRAM interface        0.594    0.560    0.551    0.707    0.662    0.650
-tile configuration         0.327    0.099    0.030    0.377    0.090    0.003
-top feeders                1.440    1.059    0.977    1.291    0.783    0.675
-top input unit             0.286    0.132    0.092    0.326    0.128    0.077
-top collector              0.134    0.129    0.115    0.135    0.127    0.105
-top configuration          0.106    0.106    0.106    0.118    0.118    0.118
-top ring                   0.012    0.012    0.012    0.008    0.008    0.008
-top resets                 0.016    0.016    0.016    0.019    0.019    0.019
-top clock to the tiles     0.110    0.110    0.110    0.136    0.136    0.136
+tile PEs                   7.698    1.929    0.798    8.662    1.479    0.078
+tile min tree              0.575    0.196    0.139    0.557    0.090    0.018
+tile merge unit            6.145    1.326    0.288    7.358    1.320    0.028
+tile tests                 6.628    1.731    0.326    8.156    1.845    0.032
+tile control               2.933    0.773    0.206    3.555    0.833    0.122
+tile SRAM interface        0.633    0.601    0.592    0.758    0.716    0.704
+tile configuration         0.448    0.125    0.029    0.533    0.124    0.002
+top feeders                1.196    0.819    0.736    1.155    0.662    0.556
+top input unit             0.409    0.253    0.213    0.479    0.280    0.229
+top collector              0.240    0.234    0.219    0.278    0.269    0.249
+top configuration          0.127    0.127    0.127    0.149    0.149    0.149
+top ring                   0.011    0.011    0.011    0.006    0.006    0.006
+top resets                 0.031    0.031    0.031    0.038    0.038    0.038
+top clock to the tiles     0.085    0.085    0.085    0.105    0.104    0.104
 =========================  =======  =======  =======  =======  =======  =======
 
 By kind:
@@ -76,10 +78,10 @@ By kind:
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-clock tree and gates       11.347   3.384    1.282    14.201   4.214    1.578
-registers                  11.098   2.259    0.191    14.057   2.861    0.242
-logic                      3.668    0.533    0.000    4.482    0.652    0.000
-leakage                    2.379    2.485    2.507    0.266    0.276    0.277
+clock tree and gates       10.495   3.376    1.509    13.137   4.199    1.858
+registers                  11.082   2.258    0.192    14.038   2.858    0.242
+logic                      3.568    0.518    0.000    4.402    0.641    0.000
+leakage                    2.014    2.088    2.100    0.212    0.217    0.217
 =========================  =======  =======  =======  =======  =======  =======
 
 By threshold voltage, leakage at SS idle and cells, with the tiles summed:
@@ -87,14 +89,18 @@ By threshold voltage, leakage at SS idle and cells, with the tiles summed:
 =========  ==========  =========  ==========  =========
 Vt         tile mW     tile cells top mW      top cells
 =========  ==========  =========  ==========  =========
-RVT        0.530       285,480    0.061       26,265
-LVT        0.985       70,712     0.161       8,915
-SLVT       0.418       6,368      0.352       2,527
+RVT        0.536       289,848    0.067       29,153
+LVT        0.909       65,360     0.150       8,297
+SLVT       0.269       4,224      0.169       1,293
 =========  ==========  =========  ==========  =========
 
-At full load every tile draws 3.24 to 3.35 mW at SS. At partial load the two
-tiles with jets draw 2.26 and 2.27 mW and the six with empty jets 0.427 mW
-each, against 0.319 mW at idle. A tile runs its core clock only while it has a
+At full load every tile draws 3.08 to 3.18 mW at SS. At partial load the two
+tiles with jets draw 2.14 and 2.15 mW and the six with empty jets 0.397 mW
+each, against 0.297 mW at idle. Against release 1.2 the clock tree draws
+0.85 mW less at full load and 0.23 mW more at idle: the tiles' larger gates
+drop a level of buffers, while at the top the input unit's and the collector's
+gates, which run at idle, are larger, and their units draw 0.12 and 0.10 mW
+more there. A tile runs its core clock only while it has a
 jet to work on, and its port gates only while a port request or flag is set.
 Idle power is mostly leakage and the clock that still runs: the branch of each
 tile to its root gate, its port gate and the SRAM's gates, with the delay
@@ -110,10 +116,10 @@ leakiest twin of a cell at twice its area. After routing, the recovery stage
 SLVT to LVT and then from LVT to RVT. It works in groups with one timing update
 each, and then one cell at a time for the cells that a group left. A move is
 taken back when the cell's own slack falls below the margin, or a flip-flop's
-hold slack below 8 ps at FF. The margin is 15 ps in the tile and 30 ps at the
-top. At the top the layout's timer reads the long clock paths to the feeders'
-registers up to 17 ps earlier than sign-off, and the feeders' paths into the
-tiles' write ports are the top's latest. The twins share footprint and pins, so the
+hold slack below 8 ps at FF. The margin is 15 ps in the tile and 17 ps at the
+top, derived in the specification (Power) from the slack
+each level keeps at sign-off. The stage times the wires as sign-off extracts
+them. The twins share footprint and pins, so the
 routing stands. A cell whose output carries a clock keeps its cell, so the
 clock trees keep one threshold voltage and their balance. The routed repair
 then mends the few paths whose clock arrival moved with the load of a swapped

@@ -457,10 +457,32 @@ Synthesis maps to RVT wherever the clock leaves room, and to LVT and SLVT only
 where a path needs them. After routing, a recovery stage moves every cell with
 setup slack at SS above a margin to the next higher threshold voltage, one step
 at a time, and takes back each move that leaves less or that leaves a
-flip-flop with less than 8 ps of hold slack at FF. The margin is 15 ps in the
-tile and 30 ps at the top, where the layout's timer reads the long clock paths
-to the feeders' registers up to 17 ps earlier than sign-off. Clock buffers and
-clock gates keep their cells, so the trees keep their balance.
+flip-flop with less than 8 ps of hold slack at FF. Clock buffers and clock
+gates keep their cells, so the trees keep their balance.
+
+The recovery times the routed wires as sign-off extracts them, so the layout
+and sign-off read the same slack: on the same layout the two differ by at
+most 0.2 ps on paths between registers. Paths from and to the data ports
+differ by up to 1.6 ps, in either direction, where the two pick the port
+budgets' reference differently; the cause was not traced. Each level's margin is the slack that the level
+keeps at sign-off, plus the 0.2 ps, plus what the routed repair after the
+swaps has taken back where it ran. That repair runs only when the swaps leave
+setup below 0, hold below 8 ps or a slew or load limit passed, and it judges
+its rounds on the router's own extraction.
+
+=====  ==============  ==================  ==========  ======
+level  kept at SS      taken back by the   timers      margin
+                       repair              (ps)        (ps)
+=====  ==============  ==================  ==========  ======
+tile   10 ps           4.0 ps (run 69)     0.2         15
+top    15 ps           1.4 ps (run 67)     0.2         17
+=====  ==============  ==================  ==========  ======
+
+The tile keeps 10 ps because flat timing across the hierarchy reads its paths
+with the top's tree, and the top keeps 15 ps as the specification's aim for
+release 1.3. With a margin of 17 ps the top read +15.7 ps at sign-off, on the
+input port path to the pin gate, which the layout read 1.3 ps better (run
+71).
 
 Timing exceptions
 -----------------

@@ -154,3 +154,35 @@ DRC, LVS                      pass        pass        pass
 The merge interval of runs 55 and 56 is the bench's own figure from the merge
 schedule, that of run 46 the largest value of the design's field.
 
+Clock structure
+---------------
+
+Run 71 is ``make signoff SIGNOFF_FLAGS=--record`` on the working tree at
+ef8387e, with the clock gates sized to their registers and the recovery timed
+on sign-off's extraction (run record Clock structure and timer correlation).
+It passed in 25 min::
+
+  PASS  slack        36 of 36 items passed, 233 s
+  PASS  clocks       10 of 10 items passed, 877 s
+  PASS  mutants      2 of 2 items passed, 1315 s
+  PASS  power        3 of 3 items passed, 1420 s
+  SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================  ==========  ==========
+figure                        run 55      run 71
+============================  ==========  ==========
+setup slack at SS (ps)        +12.1       +11.0
+hold slack (ps)               +11.4       +7.6
+clock latency at SS (ps)      252.0       239.3
+clock skew at SS (ps)         18.2        15.9
+cell area (um2)               6,977.7     6,946.0
+power on the workload (mW)    5.78        5.62
+clock power (mW)              1.73        1.59
+mutants caught, all           27 of 30    27 of 30
+mutants caught, control       17 of 20    17 of 20
+DRC, LVS                      pass        pass
+============================  ==========  ==========
+
+The setup slack at SS is that of the worst path, in a processing element's
+multiplier, which the flow read at +11.0 ps too. The record that the run wrote
+was not committed, since the top is to change before the release.

@@ -175,3 +175,34 @@ DRC, LVS                      pass            pass            pass
 Top mutant 104 is caught in runs 55 and 57 by the bench run ``close_events``,
 which checks the fixed latency of an empty jet's result.
 
+Clock structure
+---------------
+
+Run 71 signed off the top of ef8387e, with its registers clocked in groups by
+what they talk to, on the tile of the same run. It passed in 55 min::
+
+  PASS  slack        36 of 36 items passed, 595 s
+  PASS  clocks       16 of 16 items passed, 1292 s
+  PASS  mutants      2 of 2 items passed, 2204 s
+  PASS  drc          3 of 3 items passed, 3280 s
+  SIGNOFF PASS rainy_dtf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================  ==============  ==============
+figure                        run 55          run 71
+============================  ==============  ==============
+setup slack at SS (ps)        +6.7            +15.7
+worst setup path              feeder to tile  ``in_valid`` to pin gate
+hold slack (ps)               +8.6            +10.8
+clock latency at SS (ps)      428.7           395.1
+clock skew at SS (ps)         17.2            74.5
+port registers from the mean  5.6             16.7 (limit 35.6)
+power on the workload (mW)    48.7            47.6
+top's own clock power (mW)    1.15            1.35
+mutants caught, all           27 of 30        27 of 30
+mutants caught, control       20 of 20        20 of 20
+DRC, LVS                      pass            pass
+============================  ==============  ==============
+
+The clock skew holds the groups' offsets on purpose. The project's flat timing
+after the run failed by 2.19 ps on the same ``in_valid`` path, which the
+release awaits.

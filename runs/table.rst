@@ -4,7 +4,8 @@ Runs
 Setup figures are at SS with 5% derates. Up to placement they rest on ideal
 clocks and estimated wires, and hold is the worst hold slack at SS. From the
 clock tree on, clocks are propagated, hold is the worst at FF, and the figures
-of a routed stage come from the flow's own extraction. Overflow counts the gcell
+of a routed stage come from the flow's own extraction, which from run 64 on is
+sign-off's extractor. Overflow counts the gcell
 edges that the global router left short of tracks. DRC counts the detailed
 router's violations. Area is what the placer reports for the placed cells (the
 top's with its tiles), or the synthesized area with the SRAM. Runs 2 to 4 used
@@ -84,4 +85,24 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 57   rainy_dtf  release       +6.7      0         +8.6       --        0      --          signoff-rainy_dtf.rst
 58   rainy_dtf  trace         --        --        --         --        --     --          16-release-1.2.rst
 59   dtf_tile   trace         --        --        --         --        --     --          16-release-1.2.rst
+60   both       study         --        --        --         --        --     --          17-clock-structure.rst
+61   rainy_dtf  extraction    --        --        --         --        --     --          17-clock-structure.rst
+62   dtf_tile   tree trials   --        --        --         --        --     --          17-clock-structure.rst
+63   rainy_dtf  tree trials   --        --        --         --        --     --          17-clock-structure.rst
+64   dtf_tile   final         +11.0     0         +7.7       --        0      --          17-clock-structure.rst
+64   rainy_dtf  final         +16.1     0         +10.8      --        0      --          17-clock-structure.rst
+65   dtf_tile   sign-off      +11.0     0         +7.6       --        --     --          17-clock-structure.rst
+65   rainy_dtf  sign-off      +16.2     0         +10.7      --        --     --          17-clock-structure.rst
+66   rainy_dtf  final         -12.3     -12.3     +7.7       --        0      --          17-clock-structure.rst
+67   rainy_dtf  final         +16.7     0         +10.8      --        0      --          17-clock-structure.rst
+67   rainy_dtf  sign-off      +18.3     0         +10.8      --        --     --          17-clock-structure.rst
+68   rainy_dtf  final         +12.5     0         +7.6       --        0      --          17-clock-structure.rst
+69   dtf_tile   final         +11.0     0         +7.7       --        0      --          17-clock-structure.rst
+69   rainy_dtf  final         +17.0     0         +10.8      --        0      --          17-clock-structure.rst
+70   dtf_tile   mutant equiv  --        --        --         --        --     --          17-clock-structure.rst
+71   dtf_tile   sign-off      +11.0     0         +7.6       --        0      --          17-clock-structure.rst
+71   rainy_dtf  sign-off      +15.7     0         +10.8      --        0      --          17-clock-structure.rst
+71   both       flat timing   -2.2      -2.2      +7.6       --        --     --          17-clock-structure.rst
+72   rainy_dtf  final         +7.9      0         +9.1       --        0      --          17-clock-structure.rst
+73   both       power         --        --        --         --        --     --          17-clock-structure.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

@@ -1,0 +1,233 @@
+Clock structure and timer correlation
+=====================================
+
+Release 1.2 signed both levels off with the top at +6.7 ps of setup slack at
+SS. This record covers the work towards release 1.3: the cause of the layout
+timer's disagreement with sign-off, the clock structure of the tile and of the
+top, the recovery margins, and a trial of the equivalence checker on the
+surviving mutants. The RTL, the constraints and the bench are those of release
+1.2. Runs 60 to 63 are studies on the layouts of release 1.2
+(``/work/rel12``, run 55); runs 64 to 69 rebuilt the levels in the working
+tree; run 71 is ``make signoff SIGNOFF_FLAGS=--record`` on the result of
+run 69, run 72 a trial after it, and run 73 the power and drop checks.
+
+Run 60: timers and extraction
+-----------------------------
+
+The same routed netlist was timed by the layout tool with the flow's settings
+on sign-off's SPEF, and compared with sign-off's reports. Clock arrival at
+every register agreed within 0.18 ps at SS and FF at both levels, and the
+slack of every traced register-to-register and clock-gate path within
+0.24 ps; the feeder path into ``u_tile_4/wr_data[20]`` read +6.66 ps against
+sign-off's +6.68 ps. The timers are not the cause.
+
+The extractions are. On the top's clock nets the two extractions agree in
+resistance within 3% and in grounded capacitance within 0.8 fF, and the
+router's extractor reads 27 to 47% less coupling capacitance. The launch clock
+of the feeder path, on the flow's SPEF and on sign-off's:
+
+======  ========  ========  ==========  ==========
+corner  flow      sign-off  wire delay  cell delay
+======  ========  ========  ==========  ==========
+SS      443.9 ps  459.7 ps  +10.2 ps    +5.6 ps
+FF      261.3 ps  272.6 ps  +9.3 ps     +2.0 ps
+======  ========  ========  ==========  ==========
+
+The largest clock-arrival gap at any register is 18.6 ps at SS at the top and
+2.4 ps in the tile. The kit's cut resistances were already in the flow's
+extraction (the SPEF stayed identical with them set again), and no coupling or
+context setting of the router's extractor closed the gap
+(``tools/README.rst``, Extraction against sign-off). Port paths differed for a
+second reason: the final stage read the constraints before the parasitics, so
+each port budget took its reference register from estimated arrivals
+(``res_data[0]`` of the tile read +27.1 ps against +59.9 ps at sign-off).
+
+Run 61: extraction as sign-off's
+--------------------------------
+
+``flow/extract.tcl`` extracts a routed DEF with OpenROAD's extractor, the
+kit's rules and the kit's cut resistances. On the final DEF of release 1.2's
+top it wrote, in 45 s, a SPEF equal to sign-off's apart from the date line.
+The flow now extracts the routed DEF before the recovery and the final DEF
+after fill, and the recovery stage and the final reports read that SPEF
+ahead of the constraints.
+
+Run 62: tile tree trials
+------------------------
+
+Trials of the tile's tree on the placed tile, at the tree stage (estimated
+wires, SS):
+
+============================================  ========  ======  ======  =======
+tree                                          mean ps   skew    depth   buffers
+============================================  ========  ======  ======  =======
+release 1.2 (ICGx1 gates)                     266.4     20.0    8-9     555
+gates sized by their registers                252.9     19.6    7-8     431
+sized, gates drive their registers directly   481.4     206.2   4-17    215
+sized, no buffers below gates of 24 or fewer  245.5     25.7    6-8     371
+sized, the builder may copy gates             252.9     19.6    7-8     431
+============================================  ========  ======  ======  =======
+
+Gates that drive their registers directly left slews of 1,034 ps at a
+register and were dropped; leaving gates of up to 24 registers unbuffered
+gave 99 ps of slew at SS, against 45 ps, and was dropped. The builder made no
+copy of any gate. Sizing the gates was kept.
+
+Run 63: top tree trials
+-----------------------
+
+On the placed top, at the tree stage:
+
+- With the tiles' clock pins taken off the clock, the builder clocks the top's
+  registers at 248.9 ps at SS (spread 23.6 ps) in six to eight stages with 258
+  buffers. A balance with the tiles brings them to about 435 ps.
+- The tiles on a tree of their own from the clock port reached their pins at
+  263 ps, later than through the shared tree (about 190 ps).
+- Latencies set on the groups' registers and built by the builder as skew
+  came out within 10 ps of the asked offsets, but took the whole tree 70 to
+  150 ps later, with 613 to 617 buffers against 289.
+
+Runs 64 and 65: offsets after the tree
+--------------------------------------
+
+Run 64 sized the gates at both levels and, at the top, delayed the tiles'
+clock pins (+24 ps asked), the registers that launch into the tiles (+6) and
+those that capture from them (+27) by buffers after the tree. On sign-off's
+extraction the top came to +16.1 ps of setup and +10.8 ps of hold at the
+flow's final stage, and run 65 (sign-off's slack, clocks and electrical
+checks) read +16.2 ps and +10.7 ps, all passing; the tile read +11.0 ps and
++7.7 ps at the flow's final stage and +11.0 ps and +7.6 ps at sign-off. The flow and sign-off
+agree within 0.1 ps. But delaying the tiles' pins took the top's registers
+17 ps later on the mean (445.8 ps), the opposite of the aim, and the routed
+repair padded the paths from the tiles to the collector with about 1,000 hold
+buffers more than release 1.2.
+
+Runs 66 and 67: a lead instead of a delay
+-----------------------------------------
+
+The registers that do not capture from the tiles now lead the tiles' flip-flops:
+two BUFx2 cells stand ahead of each of their gates and ungated registers while
+the builder builds the tree, and come out once it stands. Run 66 gave one lead
+to all ungated registers together, which hang on one net before the tree; they
+were not balanced and ``u_input.out_drop``'s path to its port read -12.3 ps.
+Run 67 gives each ungated register a lead of its own. The lead came to
+31.7 ps, the top's registers to 395.2 ps on the mean, and the flow's final
+stage read +16.7 ps of setup and +10.8 ps of hold. Sign-off's slack, clocks
+and electrical checks passed, at +18.3 ps and +10.8 ps, with the port
+registers within 19.4 ps of the mean (limit 35.6 ps)::
+
+  PASS  clocks       16 of 16 items passed, 924 s
+  figures: period_ns=0.7127 setup_slack_ns=0.018306 hold_slack_ns=0.010803
+
+Runs 68 and 69: recovery margins
+--------------------------------
+
+With the flow and sign-off on one extraction, the recovery margins follow from
+the slack each level keeps (specification, Power). Run 68 took the top's margin
+from 30 to 17 ps: the swaps left +17.0 ps, but the routed repair that follows
+them, judging on the router's own extraction, read -5.7 ps, repaired, and left
++12.5 ps on the input unit's path into ``g_feeder[7]``'s control gate. The
+repair now runs only where sign-off's extraction shows a miss after the swaps:
+setup below 0, hold below 8 ps, or a slew or load limit passed. In run 69 the
+top needed none (+17.0 ps, +10.8 ps, no limit passed) and ended at +17.0 ps and
++10.8 ps, with the standard cells' leakage at SS down to 0.276 mW from
+0.775 mW before the swaps (release 1.2: 0.412 mW). The tile's hold after the
+swaps is 6.9 ps, so its repair runs, takes 4.0 ps of setup back and leaves
++11.0 ps and +7.7 ps, as before.
+
+Run 70: equivalence checker on the surviving mutants
+----------------------------------------------------
+
+``tools/mutant_equivalence.sh`` ran each proved survivor (tile 5, 21, 27, 99
+and 110, top 6), tile 105, and their bad twins. No mutant was proved equal:
+tile 5, 21, 27, 99 and 110 ended without an answer after about 1,110 s each
+(exit 2, no relation between the registers found), and top 6 can't be judged
+at the top, where the mutated tile is a black box of another type (exit 2 in
+1 s). Tile 105 differs at ``res_data[50]`` (exit 1, 454 s), but the trace
+gives ``jet_count`` values of 12 to 31, beyond the interface's 0 to 11, and
+with the count held at 11 a replay of the same trace differs nowhere. The bad
+twins of tile 21, 27, 99 and 105 came out different, so the set-up fails on a
+bad input; tile 5's twin came out equal at the tile, since it changes an
+output of its proof's harness only. The SymbiYosys proofs stand, and the
+comparison of the two sets of assumptions is in ``tools/README.rst``.
+
+Run 71
+------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the layouts of run 69 (commit
+ef8387e with the documents of the working tree), 102 min. Both levels passed
+every check of sign-off, ``lock`` included::
+
+  SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rainy_dtf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ======================  ======================
+figure                         release 1.2 (run 55)    run 71
+=============================  ======================  ======================
+tile setup at SS, hold (ps)    +12.1, +11.4            +11.0, +7.6
+top setup at SS, hold (ps)     +6.7, +8.6              +15.7, +10.8
+top's worst setup path         feeder 4 to tile 4      ``in_valid`` to the
+                                                       input's pin gate
+top clock latency, skew (ps)   428.7, 17.2             395.1, 74.5
+top port registers from mean   5.6 ps                  16.7 ps (limit 35.6)
+tile clock latency, skew (ps)  252.0, 18.2             239.3, 15.9
+tile power on the workload     5.78 mW                 5.62 mW
+tile clock power               1.73 mW                 1.59 mW
+top power on the workload      48.7 mW                 47.6 mW
+top's own clock power          1.15 mW                 1.35 mW
+tile cell area (um2)           6,977.7                 6,946.0
+=============================  ======================  ======================
+
+Power here is sign-off's, at its typical corner on the bench's workload. The
+clock power of the macro, eight tiles and the top's own, falls from 15.01 to
+14.03 mW: the tiles' gate sizing saves 0.15 mW a tile, and the top's lead and
+offsets cost 0.20 mW. The mutant figures and survivors equal run 55's. The project's checks then
+passed the scan shift of both levels, the four-state reset and the gating and
+threshold count (99.8% of flip-flops gated, 1.4% of cells SLVT), and failed
+flat timing::
+
+  FAIL  setup at SS: WNS -2.19 ps, TNS -2.19 ps with 8 tiles
+  pass  hold at SS: WNS +33.35 ps, TNS 0.00 ps with 8 tiles
+  pass  hold at FF: WNS +7.58 ps, TNS 0.00 ps with 8 tiles
+
+The failing path is the top's worst at sign-off, ``in_valid`` into the input
+unit's pin gate, a port path. Flat, the mean clock arrival that the port
+budgets count from takes in the tiles' 59,840 registers, which lie on the
+tiles' time, and it reads 440.4 ps where the top's own registers give
+395.1 ps: the lead moves the top's port registers away from the macro's mean
+by about as much as it moves them from the tiles. The port-skew check of the
+top, which counts the top's registers alone, does not see it. The power and
+drop checks did not run after the failure; run 73 ran them. The record that
+the run wrote was not committed, since the top is to change.
+
+Run 72: input registers on the tiles' time
+------------------------------------------
+
+The registers that take the data inputs and drive no output were left out of
+the lead, so that they stay with the macro's mean. The builder then put the
+tiles' pins at 256.6 ps and the top's registers at 452.3 ps on the mean
+(spread 115.5 ps), and the flow's final stage read +7.9 ps of setup. The
+change was taken back.
+
+Run 73: power and drop
+----------------------
+
+``make check-power check-ir CHECK_STAGE=final`` on the layouts of run 69,
+rebuilt at b919930 to the same figures, in 5 min 32 s::
+
+  PASS power at SS: full load 27.16 mW in standard cells, partial 30.3% and idle 14.0% of it (TT 31.79 mW, 24.9% and 7.3%, not judged)
+  PASS static IR drop: worst rail 0.63% of the supply for tile and top together (at most 2.5%)
+
+==========================================  ============  ============
+figure at SS                                release 1.2   run 73
+==========================================  ============  ============
+full load, standard cells (mW)              28.49         27.16
+partial, idle (share of full)               30.4%, 14.0%  30.3%, 14.0%
+clock tree and gates, full (mW)             11.35         10.50
+clock tree and gates, partial (mW)          3.38          3.38
+clock tree and gates, idle (mW)             1.28          1.51
+leakage at idle (mW)                        2.51          2.10
+==========================================  ============  ============
+
+Idle clock power rose, in the top's input unit and collector, whose gates run
+at idle and are now larger; every other row of clock power fell.

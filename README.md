@@ -25,6 +25,19 @@ and 57) gave SIGNOFF PASS at both levels. Later commits add two trace scripts, t
 unfinished proof of top mutant 2, run records and documents. Nothing stands in
 `signoff/pending`.
 
+Main after release 1.2 holds the work towards release 1.3, which is not
+released. The layout's timer and sign-off now read the same parasitics, since
+each routed level is extracted as sign-off extracts it, and the recovery
+margins follow from the slack each level keeps. Clock gates are sized to
+their registers, which takes the tile's insertion delay from 252 to 239 ps at
+SS, and the top's registers are clocked by what they talk to: those that
+capture from the tiles on the tiles' time, the rest about 30 ps ahead. On
+these layouts both levels pass sign-off (run 71), the top at +15.7 ps of setup
+against +6.7 ps, but flat timing across the hierarchy fails by 2.19 ps on the
+input port path into the input unit's pin gate, so the release waits for a
+place of the port registers that suits both the top's and the whole macro's
+mean clock arrival (run record Clock structure and timer correlation).
+
 Release 1.1 holds the power targets at the specification's corner, SS 0.63 V
 100 C, where release 1.0 (c3325b8, tag v1.0) read partial load at 41.9% and
 idle load at 28.4% of full load. Synthesis maps to RVT wherever the clock
@@ -63,6 +76,20 @@ that involve the SRAM rest on its typical-only model and are estimates.
 | coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 55, 7836c18 |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 85%, top 90% and 100%; six more survivors proved unobservable | run 55, 7836c18; `make proofs` (run 54) |
 
+Main after release 1.2 (layouts of commit ef8387e; runs 71 and 73), where a
+figure moved:
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +11.0 ps, hold +7.6 ps | run 71 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.7 ps, hold +10.8 ps | run 71 |
+| flat timing, top with tiles | no negative slack | FAIL: setup -2.19 ps at SS; hold +33.4 ps at SS, +7.6 ps at FF | run 71 (`make checks`) |
+| top clock latency at SS | -- | 395.1 ps (428.7 ps in release 1.2), port registers within 16.7 ps of it | run 71 |
+| tile clock latency at SS | -- | 239.3 ps (252.0 ps) | run 71 |
+| clock power, tiles and top, TT | -- | 14.03 mW (15.01 mW) | run 71 |
+| idle and partial power, leakage | at most 15% and 35% of full load | idle 14.0% and partial 30.3% of 27.16 mW at SS (release 1.2: 28.49 mW); leakage 2.10 mW at idle (2.51 mW in release 1.1) | run 73 (`make checks`) |
+| flip-flops behind clock gates, SLVT cells | at least 90%, at most 35% | 99.8%, 1.4% | run 71 (`make checks`) |
+
 Full, partial and idle load are defined in the specification (Power): one
 event every 630 cycles of eight 16-constituent jets, of two 8-constituent jets
 and six empty ones, and of none. `doc/power.rst` breaks each down by unit, by
@@ -74,13 +101,40 @@ against 8.08 mW in release 1.0 (run records Power at the specified corner).
 - The tile has 41,501 cells after synthesis, against about 38,000 in the
   plan and 38,007 in release 1.0. RVT cells drive less, so synthesis adds
   cells to meet the clock. Its outline and die did not change.
-- Setup slack was spent on leakage. The recovery stage keeps 15 ps at SS in
-  the tile's flow and 30 ps at the top's, whose timer reads the long clock
-  paths to the feeders up to 17 ps earlier than sign-off. Sign-off read the
-  tile at +12.1 ps and the top at +6.7 ps (runs 46 and 55).
-- The tile's ungated clock tree holds about forty buffers in chains that
-  delay its free-running flip-flops and gate inputs to the latency of the
-  gated trees. They switch at idle (design review item P3).
+- Release 1.3 is open. On main, flat timing across the hierarchy fails by
+  2.19 ps on the path from `in_valid` into the input unit's pin gate (run 71):
+  the top's registers lead the tiles' by about 30 ps, the top's sign-off
+  counts port budgets from the top's own registers, and flat timing from the
+  whole macro's, which the tiles' registers hold on the tiles' time. Keeping
+  the input registers on the tiles' time moved the whole tree later (run 72).
+  The clean-checkout `make signoff` and the release runs of release 1.3 were
+  not run.
+- The recovery margins are 15 ps in the tile and 17 ps at the top, from the
+  slack each keeps at sign-off (specification, Power). Register paths read
+  within 0.2 ps of sign-off, but port paths up to 1.6 ps apart, in either
+  direction, for a cause not traced; the top's worst path at sign-off, a port
+  path at +15.7 ps, read at least +17.0 ps in the flow.
+- The top's registers still take ten to thirteen stages, and the top's own
+  clock power rose from 1.15 to 1.35 mW at TT with the lead and offsets: their
+  insertion follows the tiles' clock pins plus the tiles' insertion, less the
+  lead, which the collector's paths and the port-skew limit bound at about
+  40 ps (floorplan notes, Clock trees).
+- The tile's ungated clock branch holds 14 buffers that delay five
+  free-running flip-flops and three gates to the gated trees' latency (design
+  review item P3). Those that take the tile's ports are held near the mean by
+  the port-skew limit; for the reset chain's last two flip-flops and the
+  SRAM's gates a latency of their own was not tried.
+- The port timing tables take each view table's worst entry, at input
+  transitions up to 320 ps, against the mean register arrival M; at that slew
+  `in_valid` and `in_data` read -17.9 and -22.8 ps of setup margin at SS,
+  where the top's sign-off passes those paths (+15.7 ps on `in_valid`).
+- The equivalence checker proved none of the surviving mutants equal
+  (`tools/README.rst`): tile 5, 21, 27, 99 and 110 ended without an answer and
+  top 6 can't be judged with the tiles as black boxes, so the SymbiYosys
+  proofs stand. Its counterexample for tile 105 needs a `jet_count` of 12 or
+  more, which the interface does not allow, and a replay with the count held
+  at 11 shows no difference; the bench is locked in this work. Tile 5's bad
+  twin changes an output of its proof's harness only, not of the tile.
 - Three mutants that sign-off's check reports as survivors have neither a
   killing test nor a proof, only a trace (run record Release 1.2):
   - tile mutant 105 (slot 9 is never offered a tree result) changed no output
