@@ -184,9 +184,9 @@ bench, its coverage and its mutants at both levels, the flow at full size
 through detailed routing at both levels, the floorplan and scan targets,
 sign-off's early checks of each placed level, the unit benches (`make unit`),
 the proofs of the mutants (`make proofs`), and the proof that each routed
-netlist equals the RTL. A run of `.ci/run` on a clean clone of c424a3c with an
-empty home folder passed all eleven steps in 35 min 50 s on this machine's 15
-cores, beside a release sign-off run, the proofs taking 18 min 30 s of it. `make all` builds both
+netlist equals the RTL. A run of `.ci/run` on a clean clone of 33d492e with an
+empty home folder passed all eleven steps in 27 min 28 s on this machine's 15
+cores, the proofs taking 12 min of it. `make all` builds both
 levels to GDS and their views, `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
 mode), and `make signoff` rebuilds everything and runs the whole sign-off of
