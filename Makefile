@@ -9,9 +9,11 @@ TOP := rainy_dtf
 TILE_RTL := $(shell python3 flow/rtl_files.py $(TILE) 2>/dev/null)
 TOP_RTL := $(shell python3 flow/rtl_files.py $(TOP) --stop $(TILE) 2>/dev/null)
 TILE_VIEWS := build/$(TILE)/$(TILE).lef build/$(TILE)/$(TILE)_ss.lib build/$(TILE)/$(TILE)_tt.lib \
-              build/$(TILE)/$(TILE)_ff.lib
+              build/$(TILE)/$(TILE)_ff.lib build/$(TILE)/$(TILE)_ss_clock.txt build/$(TILE)/$(TILE)_tt_clock.txt \
+              build/$(TILE)/$(TILE)_ff_clock.txt
 TOP_VIEWS := build/$(TOP)/$(TOP).lef build/$(TOP)/$(TOP)_ss.lib build/$(TOP)/$(TOP)_tt.lib \
-             build/$(TOP)/$(TOP)_ff.lib
+             build/$(TOP)/$(TOP)_ff.lib build/$(TOP)/$(TOP)_ss_clock.txt build/$(TOP)/$(TOP)_tt_clock.txt \
+             build/$(TOP)/$(TOP)_ff_clock.txt
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -65,7 +67,7 @@ congestion-top: build/$(TOP)/congestion.rpt
 # STAGE KEYS
 # A stage runs again when the content of what it reads changes, not its date: each key is a
 # hash of the stage's inputs, rewritten only when that hash moves.
-FLOW_COMMON := flow/setup.tcl flow/constraints.tcl flow/stamp.py tools/flow.mk tools/hooks.tcl
+FLOW_COMMON := flow/setup.tcl flow/constraints.tcl flow/register_arrival.tcl flow/stamp.py tools/flow.mk tools/hooks.tcl
 TILE_SDC := constraints/$(TILE).func.sdc constraints/$(TILE).ports.sdc
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).ports.sdc
 REPORTS := flow/report_stage.tcl flow/report_clock.tcl
@@ -100,7 +102,7 @@ build/$(TILE)/final_report.key: build/$(TILE)/final.odb build/$(TILE)/final.spef
 build/$(TILE)/gds.key: build/$(TILE)/final.def FORCE
 	@$(STAMP) $@ $< flow/gds.py $(CELL_LAYOUTS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
 build/$(TILE)/views.key: build/$(TILE)/final.odb build/$(TILE)/final.spef FORCE
-	@$(STAMP) $@ build/$(TILE)/final.odb build/$(TILE)/final.spef flow/views.tcl $(TILE_SDC) $(FLOW_COMMON)
+	@$(STAMP) $@ build/$(TILE)/final.odb build/$(TILE)/final.spef flow/views.tcl flow/register_arrival.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/congestion.key: build/$(TILE)/place.odb FORCE
 	@$(STAMP) $@ $< flow/congestion.tcl flow/strip_usage.py flow/$(TILE)_settings.tcl $(FLOW_COMMON)
 
@@ -140,7 +142,7 @@ build/$(TOP)/gds.key: build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TIL
 	@$(STAMP) $@ build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef flow/gds.py \
 	  $(CELL_LAYOUTS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
 build/$(TOP)/views.key: build/$(TOP)/final.odb build/$(TOP)/final.spef $(TILE_VIEWS) FORCE
-	@$(STAMP) $@ build/$(TOP)/final.odb build/$(TOP)/final.spef $(TILE_VIEWS) flow/views.tcl $(TOP_SDC) $(FLOW_COMMON)
+	@$(STAMP) $@ build/$(TOP)/final.odb build/$(TOP)/final.spef $(TILE_VIEWS) flow/views.tcl flow/register_arrival.tcl $(TOP_SDC) $(FLOW_COMMON)
 
 # OUTLINE AND PINS
 # The tile's outline is derived once from its first synthesis and then kept, and the die

@@ -28,7 +28,8 @@ set_load 10 [all_outputs]
 
 # STREAM
 set stream [get_ports {in_valid in_first in_last in_keep[*] in_data[*]}]
-set_input_delay {*}$core -max 290 $stream
+set stream_budget 290
+set_input_delay {*}$core -max $stream_budget $stream
 set_input_delay {*}$core -min 0 $stream
 
 # RESULTS

@@ -17,6 +17,20 @@ foreach clock [get_clocks -quiet ring_clk] {
     set_max_delay [expr {4 * $core_period}] -from [get_ports scan_en] -to $clock
 }
 
+# STREAM INPUTS AGAINST THE WHOLE MACRO
+# The budgets count from the mean clock arrival of the level's registers. At the top the views
+# hide the blocks' registers, which are most of the macro's and lie later on the tree, so the
+# top's own mean comes earlier than the macro's, which flat timing takes. Outside the views,
+# the flow holds the stream inputs' setup to whichever of the two edges comes later, so that
+# both the top alone and the flat macro meet the budget. The final report keeps the budgets
+# as sign-off reads them.
+source flow/register_arrival.tcl
+set stream_for_macro [expr {[info exists ::clock_tree_built] && $::clock_tree_built
+    && !([info exists ::timing_view] && $::timing_view) && !([info exists ::signoff_budgets] && $::signoff_budgets)}]
+if {$stream_for_macro} {
+    stream_budget_for_macro
+}
+
 # WIRES
 source $platform/setRC.tcl
 

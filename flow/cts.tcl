@@ -87,6 +87,7 @@ set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
 estimate_parasitics -placement
+if {$stream_for_macro} { stream_budget_for_macro }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -2,6 +2,7 @@ set corners {SS FF}
 source flow/setup.tcl
 read_db build/$level/recover.odb
 set ::clock_tree_built 1
+set ::signoff_budgets 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 

@@ -6,6 +6,7 @@ read_db build/$level/final.odb
 # as sign-off reads them.
 read_spef build/$level/final.spef
 set ::clock_tree_built 1
+set ::signoff_budgets 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 

@@ -20,6 +20,7 @@ hook_even_tree $clock_max_skew
 
 # TIMING REPAIR
 estimate_parasitics -global_routing
+if {$stream_for_macro} { stream_budget_for_macro }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -15,6 +15,10 @@ set rules $platform/rcx_patterns.rules
 hook_detailed_route $reports/route_drc.rpt $route_time_limit
 
 # TIMING REPAIR ON EXTRACTED WIRES
+if {$stream_for_macro} {
+    hook_extract_for_timing $rules
+    stream_budget_for_macro
+}
 hook_routed_repair $setup_margin $hold_margin $rules $route_time_limit
 
 write_db build/$level/route.odb
