@@ -5,7 +5,7 @@ CHECK_DIR := build/checks
 CHECK_THREADS ?= 4
 CHECK_LEVELS := $(TILE) $(TOP)
 
-.PHONY: checks check-scan check-four-state check-power check-gating-vt check-flat-timing check-ir \
+.PHONY: flat-clock-arrival checks check-scan check-four-state check-power check-gating-vt check-flat-timing check-ir \
         $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks: check-scan check-four-state check-gating-vt check-flat-timing check-power check-ir
@@ -76,6 +76,11 @@ check-flat-timing: $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
 	  --tile-netlist $(call check_netlist,$(TILE)) --top-netlist $(call check_netlist,$(TOP)) \
 	  --tile-spef $(call check_spef,$(TILE)) --top-spef $(call check_spef,$(TOP)) \
 	  --sdc constraints/$(TOP).func.sdc $(CHECK_CLOCKS) --timer "$(FLAT_TIMER)" --work $(CHECK_DIR)/flat_timing
+
+# The flat macro's mean clock arrival, for comparison with the flow's figure for the stream
+# inputs' budget (doc/floorplan.rst, The top's clock groups). A report, not a check.
+flat-clock-arrival: $(call check_spef,$(TILE)) $(call check_spef,$(TOP))
+	FLAT_CORNER=SS FLAT_BUILD=$(CHECK_BUILD) $(FLAT_TIMER) scripts/flat_clock_arrival.tcl | grep '^CLOCK'
 
 # POWER
 # Power is taken over a window of paced event periods at full, partial and idle load. Each load
