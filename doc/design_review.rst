@@ -8,7 +8,7 @@ R11 come from the first review of the plan, rows C1 to C3 from a second one,
 rows L1 to L7 from a review of the closed layouts against the limits that
 joined at the RTL freeze, rows P1 to P3 from a review of power at the
 specification's corner, rows V1 and V2 from a review of the verification
-against the specification, and rows K1 to K3 from a review of the clock
+against the specification, and rows K1 to K4 from a review of the clock
 structure of both levels.
 
 .. list-table::
@@ -289,9 +289,7 @@ structure of both levels.
        balances and that comes out after the tree (floorplan notes, Clock
        trees).
      - runs 66 to 69, run 71 (top setup +15.7 ps at sign-off, mean
-       insertion 395 ps against 429 ps). Open: flat timing reads the input
-       port path to the pin gate at -2.19 ps, since the macro's mean lies on
-       the tiles' time (run 71)
+       insertion 395 ps against 429 ps); the flat cost of the lead is row K4
    * - K3
      - The tile's stage gates are ICGx1 and needed two levels of buffers below
        most of them; the tile's registers sat at 252 ps at SS in up to nine
@@ -301,3 +299,17 @@ structure of both levels.
        before the tree (ICGx2 to ICGx5). The tile's insertion fell to 239 ps
        with one stage less and 124 clock buffers fewer.
      - run 62 (tree trials), runs 69 and 71
+   * - K4
+     - Flat, the port budgets count from the whole macro's mean clock
+       arrival, which the tiles' registers hold, while the top's sign-off
+       counts from its own registers, which lead the tiles. The input port
+       path into the input unit's pin gate met its budget at the top and read
+       -2.19 ps flat.
+     - medium
+     - Each block's view carries its registers' mean arrival from its clock
+       port by port slew, and the flow holds the stream inputs' setup to the
+       later of the top's and the whole macro's mean, set again on each
+       stage's parasitics. The views, final report and sign-off keep the
+       budgets of the specification (floorplan notes, Clock trees).
+     - run 71 (the miss), run 74 (flow's macro mean 410.2 ps, flat 410.0 ps;
+       flat timing passes at +11.04 ps with a tile path worst)

@@ -369,16 +369,29 @@ Sign-off then read the top at +15.7 ps of setup and +10.8 ps of hold (run 71),
 against +6.7 ps and +8.6 ps.
 
 The lead has a cost that the top's sign-off does not see. Flat, the port
-budgets count from the mean arrival over the whole macro, which the tiles'
-59,840 registers hold on the tiles' time (440.4 ps at SS), while the top's own
-registers, the port registers among them, lie about 45 ps ahead of it. The
-path from ``in_valid`` into the input unit's pin gate, +15.7 ps at the top's
-sign-off, reads -2.19 ps flat (run 71), so flat timing across the hierarchy
-fails. Keeping the registers that take the data inputs on the tiles' time
-(run 72) moved the whole tree later and cost 8 ps of setup. The port
-registers need a place that suits both references: near the top's own mean
-for the outputs and near the macro's mean for the inputs, within the port-skew
-limit of each.
+budgets count from the register nearest the mean arrival over the whole
+macro, which the tiles' 59,840 registers hold on the tiles' time, while the
+top's own registers, the port registers among them, lie ahead of it. On the
+layouts of run 69 the path from ``in_valid`` into the input unit's pin gate,
++15.7 ps at the top's sign-off, read -2.19 ps flat (run 71). Keeping the
+registers that take the data inputs on the tiles' time (run 72) moved the
+whole tree later and cost 8 ps of setup.
+
+The flow therefore holds the stream inputs to the later of the two
+references. Each block's timing view is written with a summary of its
+registers' mean clock arrival from its clock port, for port slews of 0 to
+150 ps (``build/dtf_tile/dtf_tile_CORNER_clock.txt``): 220.2 ps with an ideal
+edge and 225.7 ps at 20 ps at SS. From the arrival and slew at each tile's
+clock pin the top adds the tiles' registers to its own, and wherever the
+whole macro's mean lies later, the stream inputs' setup budget grows by the
+difference (``stream_budget_for_macro`` in ``flow/register_arrival.tcl``).
+The budget is set again after each stage's parasitics are estimated or
+extracted, ahead of its repair. The final stage, the final report and the
+views keep the budgets as sign-off reads them. On the layouts of run 74 the
+recovery read the macro's mean at 410.2 ps against the top's 395.6 ps, and
+flat timing read 410.0 ps against 395.6 ps, so the stream inputs were held
+14.6 ps beyond their budget; the flat check then passed with the tiles' own
+path as its worst (+11.04 ps).
 
 Figures
 ^^^^^^^
@@ -401,7 +414,10 @@ clock power, tiles and top, TT (mW)    15.01             14.03
 =====================================  ================  ================
 
 The top's spread holds its offsets: the leading groups lie 30 to 40 ps ahead
-of the read group. A pin's latency is taken midway between its early and late
+of the read group. Run 74 rebuilt the top with the stream inputs held to the
+macro's mean, which added repair on the input paths: its registers read
+395.6 ps mean at SS with a spread of 85.8 ps, the tiles' clock pins 184.9 ps
+and the ``ring_clk`` registers 231.2 ps; the tile is unchanged. A pin's latency is taken midway between its early and late
 arrival. ``flow/report_clock.tcl`` writes these figures for every stage into
 ``build/LEVEL/reports/STAGE_clock.txt``.
 

@@ -115,15 +115,18 @@ Port timing
 -----------
 
 Every budget is counted from the mean clock arrival at the macro's own
-registers, not from the clock pin: 395.2 ps at SS and 236.1 ps at FF, which
+registers, not from the clock pin: 395.6 ps at SS and 236.1 ps at FF, which
 the port timing tables give as M. The chip's clock tree should therefore take
 the ``clk`` pin as a sink with that insertion delay, so that the registers that
 drive the stream and take the results are clocked with the macro's own
 registers. The macro clocks its registers in groups by what they talk to
 (floorplan notes, Clock trees): the registers that capture from the tiles lie
 about 35 ps after the rest, so the views' min_clock_tree_path and
-max_clock_tree_path span about 88 ps at SS, and neither stands for the
-budgets' reference. The registers on port paths lie within 20 ps of M. The constraints drive every input with
+max_clock_tree_path span about 98 ps at SS, and neither stands for the
+budgets' reference. Timed flat with the tiles' netlists, the macro's mean
+lies later, at 410.0 ps at SS, since the tiles' registers are most of it;
+the stream inputs meet their budget counted from either (floorplan notes,
+Clock trees). The registers on port paths lie within 20 ps of M. The constraints drive every input with
 ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
 
 ==================================  ============  ============  ===========

@@ -9,7 +9,9 @@ surviving mutants. The RTL, the constraints and the bench are those of release
 1.2. Runs 60 to 63 are studies on the layouts of release 1.2
 (``/work/rel12``, run 55); runs 64 to 69 rebuilt the levels in the working
 tree; run 71 is ``make signoff SIGNOFF_FLAGS=--record`` on the result of
-run 69, run 72 a trial after it, and run 73 the power and drop checks.
+run 69, run 72 a trial after it, and run 73 the power and drop checks. Run 74
+rebuilt both levels at ebc85f5 with the stream inputs held to the whole
+macro's mean clock arrival.
 
 Run 60: timers and extraction
 -----------------------------
@@ -231,3 +233,57 @@ leakage at idle (mW)                        2.51          2.10
 
 Idle clock power rose, in the top's input unit and collector, whose gates run
 at idle and are now larger; every other row of clock power fell.
+
+Run 74: stream inputs against the whole macro
+---------------------------------------------
+
+Run 71's flat miss was traced with the flat macro's clock arrivals (``make
+flat-clock-arrival``, added at 38d123d). The reference that flat timing takes
+is the register nearest the whole macro's mean, midway between early and late;
+run 71's path report gave the late arrival of that register, 440.4 ps, and
+the macro's mean lies near 410 ps, about 15 ps after the top's own. A first
+try added the tiles' registers at their mean from the tile's view, which is
+timed from an ideal edge at the clock port, while in the macro the top's tree
+drives the port with a slew of 31 to 47 ps. The tile's tree reads 220.2 ps
+from an ideal edge and 229.2 ps at 38 ps, so that try put the macro's mean
+about 8 ps early. The budget was also first taken when the constraints were read, ahead
+of the stage's parasitics, which left the grt and route stages with a figure
+from unloaded wires.
+
+The flow now writes the tile's mean by port slew beside each view and sets
+the stream inputs' budget again once each stage's parasitics stand (ebc85f5).
+``make top`` rebuilt every stage of both levels in 8 min 21 s. The figures by
+stage, the macro's mean against the top's own at SS:
+
+========  =============  ==========  ============
+stage     macro (ps)     top (ps)    setup budget
+========  =============  ==========  ============
+cts       415.6          394.9       310.7 ps
+grt       443.3          443.6       290.0 ps
+route     400.8          385.7       305.1 ps
+recover   410.2          395.6       304.5 ps
+========  =============  ==========  ============
+
+On global routes the top's own registers read as late as the macro's, since
+the router's estimate loads the top's long clock wires more than the tiles'
+short ones. Flat, on the final layouts (``make flat-clock-arrival
+CHECK_STAGE=final``)::
+
+  CLOCK SS u_tile_4 registers 7480 mean 409.40 entry u_tile_4/clkbuf_0_clk/A at 184.86 slew 47.04
+  CLOCK SS top registers 4486 mean 395.57
+  CLOCK SS macro registers 64326 mean 409.97
+
+so the flow's figure at recovery stands 0.2 ps from the flat one. The final
+report, on the specification's budgets, read +17.0 ps of setup at SS, +33.0 ps
+of hold at SS and +10.3 ps at FF; the tile read +11.0, +33.4 and +7.7 ps, as
+in run 69. ``make check-flat-timing CHECK_STAGE=final``::
+
+  pass  setup at SS: WNS +11.04 ps, TNS 0.00 ps with 8 tiles
+  pass  hold at SS: WNS +33.04 ps, TNS 0.00 ps with 8 tiles
+  pass  hold at FF: WNS +7.58 ps, TNS 0.00 ps with 8 tiles
+
+The worst flat path is now the tile's own, ``delta_phi`` into
+``phi_square`` in ``u_tile_0``, as in the tile alone. In the top's port
+timing table the view's input setup margin of ``in_valid`` at SS rose from
+-17.9 to +7.8 ps, at the view's worst transition entry.
+

@@ -105,4 +105,6 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 71   both       flat timing   -2.2      -2.2      +7.6       --        --     --          17-clock-structure.rst
 72   rainy_dtf  final         +7.9      0         +9.1       --        0      --          17-clock-structure.rst
 73   both       power         --        --        --         --        --     --          17-clock-structure.rst
+74   rainy_dtf  final         +17.0     0         +10.3      --        0      --          17-clock-structure.rst
+74   both       flat timing   +11.0     0         +7.6       --        --     --          17-clock-structure.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
