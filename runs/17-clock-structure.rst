@@ -11,7 +11,8 @@ surviving mutants. The RTL, the constraints and the bench are those of release
 tree; run 71 is ``make signoff SIGNOFF_FLAGS=--record`` on the result of
 run 69, run 72 a trial after it, and run 73 the power and drop checks. Run 74
 rebuilt both levels at ebc85f5 with the stream inputs held to the whole
-macro's mean clock arrival.
+macro's mean clock arrival. Run 75 is the clean-checkout ``make signoff`` of
+release 1.3, and runs 76 and 77 its release runs.
 
 Run 60: timers and extraction
 -----------------------------
@@ -286,4 +287,75 @@ The worst flat path is now the tile's own, ``delta_phi`` into
 ``phi_square`` in ``u_tile_0``, as in the tile alone. In the top's port
 timing table the view's input setup margin of ``in_valid`` at SS rose from
 -17.9 to +7.8 ps, at the view's worst transition entry.
+
+Run 75: clean checkout of release 1.3
+-------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of 08a7cfb
+beside the locked limits, with ``build/`` an empty link, in 57 min on 15
+cores. Synthesis and the flow rebuilt both levels to the layouts of run 74:
+the same clock figures at every stage, the same final report and the same
+flat slacks. Both levels passed every check of sign-off, ``lock``
+included::
+
+  SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rainy_dtf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and every check of the project's own::
+
+  PASS scan shift dtf_tile: 2 chains at 100 MHz, 7480 of 7480 bits arrived, 7479 of 7479 scan flip-flops shifted
+  PASS scan shift rainy_dtf: 20 chains at 100 MHz, 29920 of 29920 bits arrived, 4977 of 4977 scan flip-flops shifted
+  PASS four-state: control outputs of the top and the tiles known after reset in the RTL and in build/dtf_tile/synth.v and build/rainy_dtf/synth.v
+  PASS gating and thresholds: 99.8% of flip-flops gated (at least 90%), 1.4% of cells SLVT (at most 35%) over the macro, from build/dtf_tile/final.v and build/rainy_dtf/final.v
+  PASS flat timing: setup SS +11.04 ps, hold SS +33.04 ps, hold FF +7.58 ps (propagated clocks, build/dtf_tile/final.v and build/rainy_dtf/final.v, build/dtf_tile/final.spef and build/rainy_dtf/final.spef)
+  PASS power at SS: full load 27.15 mW in standard cells, partial 30.3% and idle 14.0% of it (TT 31.78 mW, 24.9% and 7.3%, not judged), SRAM power rests on its typical-only view and is an estimate
+  PASS static IR drop: worst rail 0.63% of the supply for tile and top together (at most 2.5%), from build/signoff/dtf_tile/ir and build/signoff/rainy_dtf/ir
+
+Sign-off's worst paths: in the tile ``delta_phi`` into ``phi_square`` at
++11.0 ps of setup at SS and ``sram_word`` into ``write_data`` at +7.6 ps of
+hold at FF; at the top the input unit's stage registers into
+``g_feeder[1]``'s entries at +16.9 ps of setup at SS and the feeder back into
+the input unit's scan input at +10.2 ps of hold at FF. The top's port
+registers lie within 11.8 ps of the mean arrival at SS (limit 35.6 ps), the
+tile's within 6.4 ps. The recorded figures replace release 1.2's in
+``runs/signoff.csv``.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Both on sign-off's extraction at SS unless a corner is named; release 1.2
+from runs 55 and 60, release 1.3 from run 75 and, for the stage counts and
+buffers, run 69 (the tile of run 75, and the top's tree up to its input
+repair).
+
+==============================================  ================  ================
+figure                                          release 1.2       release 1.3
+==============================================  ================  ================
+tile registers, mean insertion (spread), ps     251.9 (18.2)      239.2 (15.9)
+tile registers, stages                          8 to 9            7 to 8
+tile clock buffers                              555               431
+tiles' clock pins at the top, mean, ps          179.2             184.9
+top registers on ``clk``, mean (spread), ps     428.6 (17.2)      395.6 (85.8)
+top registers, stages                           11.0 to 12.2      10.7 to 12.8
+top registers on ``ring_clk``, mean, ps         239.9             231.2
+top port registers from the mean, ps            5.6               11.8
+clock power, tiles and top, TT workload, mW     15.01             14.02
+clock tree and gates, SS full/partial/idle, mW  11.35/3.38/1.28   10.48/3.37/1.50
+standard cells, SS full load, mW                28.49             27.15
+partial and idle, share of full load            30.4%, 14.0%      30.3%, 14.0%
+leakage at idle, SS, mW                         2.51              2.10
+tile setup at SS, hold at FF, ps                +12.1, +11.4      +11.0, +7.6
+top setup at SS, hold at FF, ps                 +6.7, +8.6        +16.9, +10.2
+flat setup at SS, hold at FF, ps                +11.3, +8.3       +11.0, +7.6
+recovery margin, tile and top, ps               15, 30            15, 17
+register clock arrival, flow and sign-off, ps   up to 18.6        within 0.2
+==============================================  ================  ================
+
+The release 1.2 leakage figure is release 1.1's, whose layouts release 1.2
+kept. Clock power on the workload is sign-off's, 1.585 mW a tile and
+1.336 mW for the top's own registers. Idle clock power rose in the top's input
+unit and collector, whose gates run at idle and are larger; every other row
+of clock power fell. The timers' disagreement is that of run 60 before and
+after the flow took sign-off's extraction; port paths still read up to
+1.6 ps apart.
 

@@ -107,4 +107,7 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 73   both       power         --        --        --         --        --     --          17-clock-structure.rst
 74   rainy_dtf  final         +17.0     0         +10.3      --        0      --          17-clock-structure.rst
 74   both       flat timing   +11.0     0         +7.6       --        --     --          17-clock-structure.rst
+75   dtf_tile   sign-off      +11.0     0         +7.6       --        0      --          17-clock-structure.rst
+75   rainy_dtf  sign-off      +16.9     0         +10.2      --        0      --          17-clock-structure.rst
+75   both       flat timing   +11.0     0         +7.6       --        --     --          17-clock-structure.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
