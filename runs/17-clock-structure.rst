@@ -318,7 +318,10 @@ hold at FF; at the top the input unit's stage registers into
 the input unit's scan input at +10.2 ps of hold at FF. The top's port
 registers lie within 11.8 ps of the mean arrival at SS (limit 35.6 ps), the
 tile's within 6.4 ps. The recorded figures replace release 1.2's in
-``runs/signoff.csv``.
+``runs/signoff.csv`` at f5f3308, on which the release runs of the same
+layouts, runs 76 and 77, gave SIGNOFF PASS at both levels with every
+recorded figure equal (run records Sign-off of the tile and Sign-off of
+the top).
 
 Release 1.3 against release 1.2
 -------------------------------

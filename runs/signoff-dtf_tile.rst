@@ -186,3 +186,37 @@ DRC, LVS                      pass        pass
 The setup slack at SS is that of the worst path, in a processing element's
 multiplier, which the flow read at +11.0 ps too. The record that the run wrote
 was not committed, since the top is to change before the release.
+
+Release 1.3
+-----------
+
+Run 75 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+08a7cfb, which rebuilt the tile to the layout of run 71. Its tile sign-off
+passed in 10 min::
+
+  PASS  mutants      2 of 2 items passed, 619 s
+  SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 76 is ``signoff run signoff/dtf_tile.toml --release`` on the same layout,
+at f5f3308, which holds the figures that run 75 recorded. It passed every
+check in 12 min 26 s, the record included::
+
+  PASS  clocks       10 of 10 items passed, 388 s
+  PASS  mutants      2 of 2 items passed, 746 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+============================  ==========  ==========  ==========
+figure                        run 56      run 75      run 76
+============================  ==========  ==========  ==========
+setup slack at SS (ps)        +12.1       +11.0       +11.0
+hold slack at FF (ps)         +11.4       +7.6        +7.6
+clock latency at SS (ps)      252.0       239.3       239.3
+port registers from the mean  --          6.4         6.4
+cell area (um2)               6,977.7     6,946.0     6,946.0
+power on the workload (mW)    5.78        5.62        5.62
+clock power (mW)              1.73        1.59        1.59
+mutants caught, all           27 of 30    27 of 30    27 of 30
+mutants caught, control       17 of 20    17 of 20    17 of 20
+DRC, LVS                      pass        pass        pass
+============================  ==========  ==========  ==========

@@ -206,3 +206,48 @@ DRC, LVS                      pass            pass
 The clock skew holds the groups' offsets on purpose. The project's flat timing
 after the run failed by 2.19 ps on the same ``in_valid`` path, which the
 release awaits.
+
+Release 1.3
+-----------
+
+Run 75 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+08a7cfb, which rebuilt the top to the layout of run 74, with the stream
+inputs held to the whole macro's mean clock arrival. Its top sign-off passed
+in 25 min::
+
+  PASS  slack        36 of 36 items passed, 191 s
+  PASS  clocks       16 of 16 items passed, 422 s
+  PASS  mutants      2 of 2 items passed, 1446 s
+  PASS  drc          3 of 3 items passed, 1526 s
+  SIGNOFF PASS rainy_dtf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run 77 is ``signoff run signoff/rainy_dtf.toml --release`` on the same
+layout, at f5f3308, which holds the figures that run 75 recorded. It passed
+every check in 26 min, the record included::
+
+  PASS  clocks       16 of 16 items passed, 587 s
+  PASS  mutants      2 of 2 items passed, 1484 s
+  PASS  drc          3 of 3 items passed, 1570 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rainy_dtf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+============================  ================  ================  ================
+figure                        run 57            run 75            run 77
+============================  ================  ================  ================
+setup slack at SS (ps)        +6.7              +16.9             +16.9
+worst setup path              feeder to tile    input to feeder   input to feeder
+hold slack at FF (ps)         +8.6              +10.2             +10.2
+clock latency at SS (ps)      428.7             395.6             395.6
+clock skew at SS (ps)         17.2              85.7              85.7
+port registers from mean      5.6               11.8 SS, 14.0 FF  11.8 SS, 14.0 FF
+power on the workload (mW)    48.7              47.6              47.6
+top's own clock power (mW)    1.15              1.34              1.34
+mutants caught, all           27 of 30          27 of 30          27 of 30
+mutants caught, control       20 of 20          20 of 20          20 of 20
+DRC, LVS                      pass              pass              pass
+============================  ================  ================  ================
+
+The clock skew holds the groups' offsets on purpose. The worst setup path
+of runs 75 and 77 runs from the input unit's stage registers into
+``g_feeder[1]``'s entries. Flat timing after run 75 passed at +11.04 ps, on
+a tile's own path (run record Clock structure and timer correlation).
