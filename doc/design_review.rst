@@ -289,7 +289,8 @@ structure of both levels.
        balances and that comes out after the tree (floorplan notes, Clock
        trees).
      - runs 66 to 69, run 71 (top setup +15.7 ps at sign-off, mean
-       insertion 395 ps against 429 ps); the flat cost of the lead is row K4
+       insertion 395 ps against 429 ps), run 75 (+16.9 ps at sign-off on the
+       release's layouts); the flat cost of the lead is row K4
    * - K3
      - The tile's stage gates are ICGx1 and needed two levels of buffers below
        most of them; the tile's registers sat at 252 ps at SS in up to nine
@@ -312,4 +313,5 @@ structure of both levels.
        stage's parasitics. The views, final report and sign-off keep the
        budgets of the specification (floorplan notes, Clock trees).
      - run 71 (the miss), run 74 (flow's macro mean 410.2 ps, flat 410.0 ps;
-       flat timing passes at +11.04 ps with a tile path worst)
+       flat timing passes at +11.04 ps with a tile path worst), run 75 (the
+       same on a clean checkout)

@@ -126,7 +126,8 @@ max_clock_tree_path span about 98 ps at SS, and neither stands for the
 budgets' reference. Timed flat with the tiles' netlists, the macro's mean
 lies later, at 410.0 ps at SS, since the tiles' registers are most of it;
 the stream inputs meet their budget counted from either (floorplan notes,
-Clock trees). The registers on port paths lie within 20 ps of M. The constraints drive every input with
+Clock trees). The registers on port paths lie within 11.8 ps of M at SS and
+14.0 ps at FF (run 75). The constraints drive every input with
 ``BUFx4_ASAP7_75t_L`` and load every output with 10 fF.
 
 ==================================  ============  ============  ===========

@@ -10,33 +10,34 @@ own logic along the south edge.
 
 ![routed macro](runs/rainy_dtf_routed.png)
 
-Release 1.2 is commit 7836c18. It changes no RTL, constraint or layout
-script of release 1.1 (20fcb86, tag v1.1), so both levels rebuild to the same
-layouts with the same figures. It closes gaps in verification. The bench
-derives the merge-interval field of every result word from the
-specification's merge schedule and reports its own figure, it checks the fixed
-latency of an empty jet's result, and six of the surviving mutants are proved
-unobservable (`make proofs`). On a clean checkout of 7836c18 beside the locked
-limits, `make signoff` rebuilt both levels to GDS and signed both off (run
-55): `dtf_tile` and `rainy_dtf` with its eight tiles each gave SIGNOFF PASS,
-`lock` included, and every check of the project's own passed. The release
-runs on the same layouts (`signoff run signoff/NAME.toml --release`, runs 56
-and 57) gave SIGNOFF PASS at both levels. Later commits add two trace scripts, the
-unfinished proof of top mutant 2, run records and documents. Nothing stands in
-`signoff/pending`.
+Release 1.3 is commit f5f3308 (tag v1.3). It changes no RTL, bench or
+limit of release 1.2 and redesigns the clock structure of both levels. The
+tile's clock gates are sized to their registers, which takes its insertion
+delay at SS from 252.0 to 239.3 ps and its clock buffers from 555 to 431. The
+top's registers are clocked by what they talk to: those that capture from the
+tiles on the tiles' time, the rest about 30 ps ahead, and the stream inputs
+are held to the later of the top's and the whole macro's mean clock arrival.
+The top's registers sit at 395.6 ps on the mean against 428.7 ps, and the
+top's setup slack at sign-off is +16.9 ps against +6.7 ps. The flow extracts
+each routed level as sign-off does, so that the two timers read the same
+clock arrival at every register within 0.2 ps, and the recovery margins
+follow from the slack each level keeps: 15 ps in the tile and 17 ps at the
+top, where the top kept 30 ps. On a clean checkout of 08a7cfb beside the locked limits,
+`make signoff` rebuilt both levels to GDS and signed both off (run 75,
+57 min): `dtf_tile` and `rainy_dtf` with its eight tiles each gave SIGNOFF
+PASS, `lock` included, and every check of the project's own passed, flat
+timing across the hierarchy included. Commit f5f3308 adds to 08a7cfb only the
+run record and the figures that run 75 recorded. The release runs on the
+same layouts at f5f3308 (`signoff run signoff/NAME.toml --release`, runs 76
+and 77) gave SIGNOFF PASS at both levels, the recorded figures included.
+Nothing stands in `signoff/pending`. The run record Clock structure and timer correlation
+gives every run and a table of release 1.3 against release 1.2.
 
-Main after release 1.2 holds the work towards release 1.3, which is not
-released. The layout's timer and sign-off now read the same parasitics, since
-each routed level is extracted as sign-off extracts it, and the recovery
-margins follow from the slack each level keeps. Clock gates are sized to
-their registers, which takes the tile's insertion delay from 252 to 239 ps at
-SS, and the top's registers are clocked by what they talk to: those that
-capture from the tiles on the tiles' time, the rest about 30 ps ahead. On
-these layouts both levels pass sign-off (run 71), the top at +15.7 ps of setup
-against +6.7 ps, but flat timing across the hierarchy fails by 2.19 ps on the
-input port path into the input unit's pin gate, so the release waits for a
-place of the port registers that suits both the top's and the whole macro's
-mean clock arrival (run record Clock structure and timer correlation).
+Release 1.2 (7836c18, tag v1.2) closed gaps in verification on the layouts of
+release 1.1: the bench derives the merge-interval field of every result word
+from the specification's merge schedule, checks the fixed latency of an empty
+jet's result, and six of the surviving mutants are proved unobservable
+(`make proofs`).
 
 Release 1.1 holds the power targets at the specification's corner, SS 0.63 V
 100 C, where release 1.0 (c3325b8, tag v1.0) read partial load at 41.9% and
@@ -53,69 +54,64 @@ that involve the SRAM rest on its typical-only model and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 55 and 56 (release), 7836c18 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 55 and 57 (release), 7836c18 |
-| core clock, tile | 712.7 ps at SS, hold at SS and FF | setup +12.1 ps, hold +11.4 ps | run 55, 7836c18 |
-| core clock, top | 712.7 ps at SS, hold at SS and FF | setup +6.7 ps, hold +8.6 ps | run 55, 7836c18 |
-| flat timing, top with tiles | no negative slack | setup +11.3 ps at SS, hold +8.3 ps at FF | run 55 (`make checks`), 7836c18 |
-| tile cells | about 38,000 | 41,501 at SLOTS = 11, 9% over with RVT synthesis | run 55, 7836c18 |
-| top's own cells | about 22,000 | 23,571 | run 55, 7836c18 |
-| jet latency, 16 constituents | 520 cycles | 302 cycles | run 55 (bench `workload`), 7836c18 |
-| merge interval | 32 cycles | 26 cycles, from the bench's schedule and equal to every jet's field | run 55 (bench `workload`), 7836c18 |
-| event interval, sustained | 630 cycles | 274 cycles | run 55 (bench `workload`), 7836c18 |
-| idle power | at most 15% of full load | 14.0% of 28.49 mW at SS (6.4% of 33.01 mW at TT) | run 55 (`make checks`), 7836c18 |
-| two 8-constituent jets an event | at most 35% of full load | 30.4% at SS (24.2% at TT) | run 55 (`make checks`), 7836c18 |
-| flip-flops behind clock gates | at least 90% | 99.8% | run 55 (`make checks`), 7836c18 |
-| SLVT cells | at most 35% | 2.2% | run 55 (`make checks`), 7836c18 |
-| static IR drop, tile and top | 2.5% per rail | VDD 0.62% (tile 0.15% + top 0.48%), VSS 0.66% (tile 0.16% + top 0.50%) | run 55 (`make checks`), 7836c18 |
-| die | at most 98,000 um2, about 2.5:1, long edge south | 492.480 x 198.288 um, 97,653 um2, 2.48:1 | run 55, 7836c18 |
-| tile | at most 10,050 um2, 68% at the start | 115.776 x 86.400 um, 10,003 um2, 68% | run 55, 7836c18 |
-| top's strip | 62% at the start | 14.04 um at 62% | run 55, 7836c18 |
-| channels between tiles | at most 10 um | 8.64 and 9.72 um | run 55, 7836c18 |
-| pins | south edge, inputs west of outputs, recorded order | as recorded in `doc/pin_order.rst` | `make check-floorplan` (CI run), c424a3c |
-| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 55, 7836c18 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 85%, top 90% and 100%; six more survivors proved unobservable | run 55, 7836c18; `make proofs` (run 54) |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 75 and 76 (release) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 75 and 77 (release) |
+| core clock, tile | 712.7 ps at SS, hold at SS and FF | setup +11.0 ps at SS, hold +7.6 ps at FF (release 1.2: +12.1 and +11.4 ps) | run 75 |
+| core clock, top | 712.7 ps at SS, hold at SS and FF | setup +16.9 ps at SS, hold +10.2 ps at FF (release 1.2: +6.7 and +8.6 ps) | run 75 |
+| flat timing, top with tiles | no negative slack | setup +11.0 ps at SS, hold +33.0 ps at SS and +7.6 ps at FF | run 75 (`make checks`) |
+| clock latency at SS | -- | tile 239.3 ps (252.0 ps), top's registers 395.6 ps (428.7 ps), port registers within 11.8 ps of it | run 75 |
+| clock power, tiles and top, TT | -- | 14.02 mW (15.01 mW) on the bench's workload | run 75 |
+| tile cells | about 38,000 | 41,501 at SLOTS = 11, 9% over with RVT synthesis | run 75 |
+| top's own cells | about 22,000 | 23,571 | run 75 |
+| jet latency, 16 constituents | 520 cycles | 302 cycles | run 75 (bench `workload`) |
+| merge interval | 32 cycles | 26 cycles, from the bench's schedule and equal to every jet's field | run 75 (bench `workload`) |
+| event interval, sustained | 630 cycles | 274 cycles | run 75 (bench `workload`) |
+| idle power | at most 15% of full load | 14.0% of 27.15 mW at SS (7.3% of 31.78 mW at TT) | run 75 (`make checks`) |
+| two 8-constituent jets an event | at most 35% of full load | 30.3% at SS (24.9% at TT) | run 75 (`make checks`) |
+| leakage at idle, SS | not above release 1.1's 2.51 mW | 2.10 mW | run 75 (`make checks`) |
+| flip-flops behind clock gates | at least 90% | 99.8% | run 75 (`make checks`) |
+| SLVT cells | at most 35% | 1.4% | run 75 (`make checks`) |
+| static IR drop, tile and top | 2.5% per rail | VDD 0.60% (tile 1.00 mV + top 3.24 mV), VSS 0.63% (tile 1.00 mV + top 3.42 mV) | run 75 (`make checks`) |
+| die | at most 98,000 um2, about 2.5:1, long edge south | 492.480 x 198.288 um, 97,653 um2, 2.48:1 | run 75 |
+| tile | at most 10,050 um2, 68% at the start | 115.776 x 86.400 um, 10,003 um2, 68% | run 75 |
+| top's strip | 62% at the start | 14.04 um at 62% | run 75 |
+| channels between tiles | at most 10 um | 8.64 and 9.72 um | run 75 |
+| pins | south edge, inputs west of outputs, recorded order | as recorded in `doc/pin_order.rst` | `make check-floorplan` in the CI run of 08a7cfb |
+| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 75 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 85%, top 90% and 100%; six more survivors proved unobservable | run 75; `make proofs` (run 54, and the CI run of 08a7cfb) |
 
-Main after release 1.2 (layouts of commit ef8387e; runs 71 and 73), where a
-figure moved:
-
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +11.0 ps, hold +7.6 ps | run 71 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +15.7 ps, hold +10.8 ps | run 71 |
-| flat timing, top with tiles | no negative slack | FAIL: setup -2.19 ps at SS; hold +33.4 ps at SS, +7.6 ps at FF | run 71 (`make checks`) |
-| top clock latency at SS | -- | 395.1 ps (428.7 ps in release 1.2), port registers within 16.7 ps of it | run 71 |
-| tile clock latency at SS | -- | 239.3 ps (252.0 ps) | run 71 |
-| clock power, tiles and top, TT | -- | 14.03 mW (15.01 mW) | run 71 |
-| idle and partial power, leakage | at most 15% and 35% of full load | idle 14.0% and partial 30.3% of 27.16 mW at SS (release 1.2: 28.49 mW); leakage 2.10 mW at idle (2.51 mW in release 1.1) | run 73 (`make checks`) |
-| flip-flops behind clock gates, SLVT cells | at least 90%, at most 35% | 99.8%, 1.4% | run 71 (`make checks`) |
+Runs 75 to 77 are of release 1.3's sources: run 75 ran at 08a7cfb, runs 76
+and 77 at f5f3308. Figures in brackets are release 1.2's (run 55).
 
 Full, partial and idle load are defined in the specification (Power): one
 event every 630 cycles of eight 16-constituent jets, of two 8-constituent jets
 and six empty ones, and of none. `doc/power.rst` breaks each down by unit, by
-kind and by threshold voltage. Standard-cell leakage at SS is 2.51 mW at idle,
-against 8.08 mW in release 1.0 (run records Power at the specified corner).
+kind and by threshold voltage. Standard-cell leakage at SS is 2.10 mW at
+idle (run 75), against 2.51 mW in release 1.1 and 8.08 mW in release 1.0 (run
+records Power at the specified corner).
 
 ## Open items and known weaknesses
 
 - The tile has 41,501 cells after synthesis, against about 38,000 in the
   plan and 38,007 in release 1.0. RVT cells drive less, so synthesis adds
   cells to meet the clock. Its outline and die did not change.
-- Release 1.3 is open. On main, flat timing across the hierarchy fails by
-  2.19 ps on the path from `in_valid` into the input unit's pin gate (run 71):
-  the top's registers lead the tiles' by about 30 ps, the top's sign-off
-  counts port budgets from the top's own registers, and flat timing from the
-  whole macro's, which the tiles' registers hold on the tiles' time. Keeping
-  the input registers on the tiles' time moved the whole tree later (run 72).
-  The clean-checkout `make signoff` and the release runs of release 1.3 were
-  not run.
+- The top's registers lead the tiles' by about 30 ps, so the whole macro's
+  mean clock arrival, from which flat timing counts the port budgets, lies at
+  410.0 ps at SS, 14.4 ps after the top's own (395.6 ps), from which the
+  top's sign-off and the views count them. The flow holds the stream inputs
+  to the later of the two; with the earlier reference alone, flat timing
+  failed by 2.19 ps on `in_valid` (run 71).
 - The recovery margins are 15 ps in the tile and 17 ps at the top, from the
   slack each keeps at sign-off (specification, Power). Register paths read
   within 0.2 ps of sign-off, but port paths up to 1.6 ps apart, in either
-  direction, for a cause not traced; the top's worst path at sign-off, a port
-  path at +15.7 ps, read at least +17.0 ps in the flow.
-- The top's registers still take ten to thirteen stages, and the top's own
-  clock power rose from 1.15 to 1.35 mW at TT with the lead and offsets: their
+  direction, for a cause not traced. The top's worst path at sign-off, from
+  the input unit into a feeder, reads +16.9 ps (run 75), and the flow's final
+  report +17.0 ps.
+- The aims of fewer stages, less spread and less clock power at the top's
+  own registers were not met. They still take ten to thirteen stages, their
+  spread is 85.8 ps against 17.2 ps, which holds the lead, the top's clock
+  buffers are 315 against 289, and the top's own clock power rose from 1.15
+  to 1.34 mW at TT (run 75) with the lead and offsets: their
   insertion follows the tiles' clock pins plus the tiles' insertion, less the
   lead, which the collector's paths and the port-skew limit bound at about
   40 ps (floorplan notes, Clock trees).
@@ -126,8 +122,8 @@ against 8.08 mW in release 1.0 (run records Power at the specified corner).
   SRAM's gates a latency of their own was not tried.
 - The port timing tables take each view table's worst entry, at input
   transitions up to 320 ps, against the mean register arrival M; at that slew
-  `in_valid` and `in_data` read -17.9 and -22.8 ps of setup margin at SS,
-  where the top's sign-off passes those paths (+15.7 ps on `in_valid`).
+  `in_data` reads -14.0 ps of setup margin at SS (`in_valid` +7.8 ps), where
+  the top's sign-off and flat timing pass those paths.
 - The equivalence checker proved none of the surviving mutants equal
   (`tools/README.rst`): tile 5, 21, 27, 99 and 110 ended without an answer and
   top 6 can't be judged with the tiles as black boxes, so the SymbiYosys
@@ -184,9 +180,9 @@ bench, its coverage and its mutants at both levels, the flow at full size
 through detailed routing at both levels, the floorplan and scan targets,
 sign-off's early checks of each placed level, the unit benches (`make unit`),
 the proofs of the mutants (`make proofs`), and the proof that each routed
-netlist equals the RTL. A run of `.ci/run` on a clean clone of 33d492e with an
-empty home folder passed all eleven steps in 27 min 28 s on this machine's 15
-cores, the proofs taking 12 min of it. `make all` builds both
+netlist equals the RTL. A run of `.ci/run` on a clean clone of 08a7cfb with an
+empty home folder and the distribution's own Python passed all eleven steps
+in 14 min 3 s on this machine's 15 cores, the proofs taking 6 min of it. `make all` builds both
 levels to GDS and their views, `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
 mode), and `make signoff` rebuilds everything and runs the whole sign-off of
