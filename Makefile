@@ -237,18 +237,23 @@ test:
 views: views-tile views-top mode-sdcs
 
 # Each mode's constraints, written back from the routed level with the budgets' reference
-# resolved, one session a mode.
+# resolved, one session a mode and corner as sign-off times them: the register nearest the
+# mean clock arrival at one corner can lie several picoseconds off it at another.
 MODES := func shift
-MODE_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),build/$(level)/$(level)_$(mode).sdc))
+MODE_CORNERS := SS TT FF
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+MODE_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),$(foreach corner,$(MODE_CORNERS),\
+  build/$(level)/$(level)_$(mode)_$(call lower,$(corner)).sdc)))
 .PHONY: mode-sdcs
 mode-sdcs: $(MODE_SDCS)
 
 define mode_sdc
-build/$(1)/$(1)_$(2).sdc: export MODE := $(2)
-build/$(1)/$(1)_$(2).sdc: build/$(1)/final.odb build/$(1)/final.spef constraints/$(1).$(2).sdc flow/mode_sdc.tcl
-	$$(call pnr,$(1),flow/mode_sdc.tcl,sdc_$(2),SS)
+build/$(1)/$(1)_$(2)_$(call lower,$(3)).sdc: export MODE := $(2)
+build/$(1)/$(1)_$(2)_$(call lower,$(3)).sdc: build/$(1)/final.odb build/$(1)/final.spef constraints/$(1).$(2).sdc flow/mode_sdc.tcl
+	$$(call pnr,$(1),flow/mode_sdc.tcl,sdc_$(2)_$(call lower,$(3)),$(3))
 endef
-$(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level),$(mode)))))
+$(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),$(foreach corner,$(MODE_CORNERS),\
+  $(eval $(call mode_sdc,$(level),$(mode),$(corner))))))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv once a change has moved the figures.
 SIGNOFF_FLAGS ?=

@@ -36,7 +36,7 @@ abstract                               ``build/rainy_dtf/rainy_dtf.lef``
 timing at SS, TT and FF                ``build/rainy_dtf/rainy_dtf_{ss,tt,ff}.lib``
 netlist and parasitics                 ``build/rainy_dtf/final.v``,
                                        ``build/rainy_dtf/final.spef``
-constraints of each mode               ``build/rainy_dtf/rainy_dtf_{func,shift}.sdc``
+constraints of each mode and corner    ``build/rainy_dtf/rainy_dtf_{func,shift}_{ss,tt,ff}.sdc``
 pin order                              ``flow/rainy_dtf.pins``
 =====================================  ========================================
 
@@ -46,7 +46,12 @@ propagated clocks, in a session of its own corner. The kit has a single set of
 extraction rules, so one SPEF serves SS, TT and FF. The constraints of each
 mode are the sign-off modes' own, written back from the routed level, so that
 the budgets' reference to the registers' mean clock arrival stands as a plain
-``-reference_pin``.
+``-reference_pin``. They are written once for each corner, in a session of
+its own, as sign-off times them: the reference is the register nearest that
+corner's mean, and a register nearest the mean at one corner can lie well
+off it at another. The top's register nearest the mean at SS lies 7.1 ps
+after the mean at FF, and the tile's 1.1 ps (run 78). Time each corner with
+its own file.
 
 The macro's GDS contains the tiles' layout. The SRAM ``fakeregfile_64x64`` is
 a black box in every view, and its timing rests on a typical-only model, so

@@ -8,4 +8,6 @@ set ::clock_tree_built 1
 set mode $::env(MODE)
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp build/$level/${level}_$mode.sdc
+# The session times one corner, from the environment, so the reference is the register
+# nearest that corner's mean, as sign-off names it.
+write_sdc -no_timestamp build/$level/${level}_${mode}_[string tolower $corner].sdc
