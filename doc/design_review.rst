@@ -276,7 +276,7 @@ structure of both levels.
        follow from the slack each level keeps (specification, Power).
      - run 61 (SPEF equal to sign-off's), runs 65, 67 and 71 (flow and
        sign-off slack equal within 0.2 ps on register paths; port paths up
-       to 1.6 ps apart)
+       to 1.6 ps apart, by the budgets' reference register, run 78)
    * - K2
      - The top's tree balanced all 4,486 registers to the tiles' flip-flops,
        about 430 ps at SS, although the registers alone need 249 ps, and the

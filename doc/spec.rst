@@ -462,9 +462,16 @@ gates keep their cells, so the trees keep their balance.
 
 The recovery times the routed wires as sign-off extracts them, so the layout
 and sign-off read the same slack: on the same layout the two differ by at
-most 0.2 ps on paths between registers. Paths from and to the data ports
-differ by up to 1.6 ps, in either direction, where the two pick the port
-budgets' reference differently; the cause was not traced. Each level's margin is the slack that the level
+most 0.2 ps on paths between registers. Paths from the data inputs differ by
+up to 1.6 ps, in either direction: the port budgets count from the clock pin
+of the register whose arrival, midway between early and late, lies nearest
+the mean, and registers equally near it differ by up to 1.2 ps in their late
+and early arrivals, from which the budgets count. A difference of hundredths
+of a picosecond between the timers names another register, and a session
+that times both corners names one that suits both (run 78). The inputs keep
+over 25 ps at sign-off, so the difference does not bind. Sign-off judges the
+outputs in items of its own, which read them 17 to 51 ps better than the
+constraints' paths in the layout's timer. Each level's margin is the slack that the level
 keeps at sign-off, plus the 0.2 ps, plus what the routed repair after the
 swaps has taken back where it ran. That repair runs only when the swaps leave
 setup below 0, hold below 8 ps or a slew or load limit passed, and it judges

@@ -12,7 +12,8 @@ tree; run 71 is ``make signoff SIGNOFF_FLAGS=--record`` on the result of
 run 69, run 72 a trial after it, and run 73 the power and drop checks. Run 74
 rebuilt both levels at ebc85f5 with the stream inputs held to the whole
 macro's mean clock arrival. Run 75 is the clean-checkout ``make signoff`` of
-release 1.3, and runs 76 and 77 its release runs.
+release 1.3, and runs 76 and 77 its release runs. Run 78 is a study on
+run 75's top after the release.
 
 Run 60: timers and extraction
 -----------------------------
@@ -360,5 +361,87 @@ kept. Clock power on the workload is sign-off's, 1.585 mW a tile and
 unit and collector, whose gates run at idle and are larger; every other row
 of clock power fell. The timers' disagreement is that of run 60 before and
 after the flow took sign-off's extraction; port paths still read up to
-1.6 ps apart.
+1.6 ps apart, for the cause that run 78 gives.
+
+Run 78: the port budgets' reference register
+--------------------------------------------
+
+A study on run 75's routed top, with sign-off's figures from run 77 on the
+same layout. The layout's timer read the final DEF and its extracted SPEF
+and the constraints as the flow's final report reads them, once with SS
+alone, once with FF alone and once with both, as the final report and the
+recovery do. It reported the worst setup and hold path of every data port and
+was compared with sign-off's slack at the same ports.
+
+The port budgets count from one register's clock pin: the helper that the
+constraints call ranks the registers by their clock arrival midway between
+early and late, and names the one nearest the mean at every corner loaded.
+A setup budget of an input then counts from that register's late arrival and
+a hold budget from its early one. Registers equally near the mean differ in
+the spread between the two: at SS 47 of the top's registers lie within
+0.05 ps of the mean midway arrival (395.6 ps), and their late arrivals lie
+27.5 to 28.7 ps above it; at FF 14 registers lie within 0.05 ps, with late
+arrivals 15.6 to 16.5 ps above the mean. The two timers' mean arrivals
+differ by 0.06 ps, which is enough to name another register:
+
+=======  ==================================  =====================  ===================
+session  register named                      midway from the mean   late from the mean
+=======  ==================================  =====================  ===================
+SS       ``u_input.lane_q[5]``               0.0 ps                 +27.50 ps
+SS + FF  ``g_feeder[3].u_feeder.entry[267]`` -0.51 ps SS, +0.53 FF  +27.80 ps SS
+sign-off ``g_feeder[3].u_feeder.entry[190]`` -0.05 ps               +28.30 ps
+=======  ==================================  =====================  ===================
+
+The layout's timer minus sign-off, on the input ports' worst paths:
+
+=======  ====================  ====================  ====================  ====================
+session  setup at SS           hold at SS            setup at FF           hold at FF
+=======  ====================  ====================  ====================  ====================
+SS       +0.80 to +0.96 ps     +0.78 to +0.90 ps     --                    --
+FF       --                    --                    +0.68 to +0.81 ps     +0.77 to +0.92 ps
+SS + FF  +0.53 to +0.69 ps     -0.53 to -0.41 ps     -0.12 to +0.01 ps     +0.99 to +1.14 ps
+=======  ====================  ====================  ====================  ====================
+
+With sign-off's register named in a copy of the constraints, the SS session
+read ``in_valid`` into the input unit's pin gate at +35.42 ps against
+sign-off's +35.38 ps: the name of the register is the whole difference. It
+is no setting of either timer; it follows from which of several equally
+near registers each names. The recovery and the final report time both
+corners in one session and so read the inputs' setup at SS up to 0.7 ps and
+their hold at FF up to 1.1 ps better than sign-off does. At sign-off the
+inputs keep +34.3 ps of setup at SS and +25.5 ps of hold at FF (run 77), so
+neither binds, but a port path brought to the recovery margin could come out
+up to 0.7 ps below it, where a register path comes out within 0.2 ps.
+
+The outputs differ otherwise. Sign-off judges them in output items of its
+own, which read ``out_data`` at +70.3 ps and ``out_valid`` at +122.8 ps of
+setup at SS, where the constraints' paths in the layout's timer read
++20.7 ps and +73.1 ps (SS session): there the required time counts from the
+named register's early arrival, 27.5 ps below the mean. The layout's figure
+is the lower by 30 to 51 ps at SS and 17 to 30 ps at FF, so the flow errs on
+the safe side at the outputs; the top's worst output path in the flow,
+``out_data`` at +19.4 ps at SS in the two-corner session, stays above the
+top's worst register path (+17.0 ps).
+
+The hand-off constraints of each mode (``make views``) resolved the reference
+in a session of SS alone and served every corner. The register so named lies
+off the mean at the other corners, by its midway arrival:
+
+=========  =========================================================  ======  ======  ======
+level      register nearest the mean at SS                            SS      TT      FF
+=========  =========================================================  ======  ======  ======
+top        ``u_input.lane_q[5]``                                      0.0     +4.6    +7.1
+tile       ``merge.eta_divider.remainder_carry[0]``                   0.0     +0.5    +1.1
+=========  =========================================================  ======  ======  ======
+
+At FF that register's early arrival is 7.4 ps later than that of the one
+sign-off names there (``g_feeder[0].u_feeder.entry[17]``), so an
+integrator's hold check of the stream inputs at FF would have read about
+7.4 ps better than sign-off's. ``make views`` now
+writes each mode's constraints once a corner, each in a session of its own
+corner, as sign-off times them. On run 75's layouts the twelve sessions took
+20 s, and each names a register within 0.02 ps of its own corner's mean at
+both levels: at the top ``u_input.lane_q[5]`` at SS,
+``g_feeder[3].u_feeder.entry[10]`` at TT and
+``u_input.g_stage[0].g_jet.jet_q[0]`` at FF.
 

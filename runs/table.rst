@@ -112,4 +112,5 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 75   both       flat timing   +11.0     0         +7.6       --        --     --          17-clock-structure.rst
 76   dtf_tile   release       +11.0     0         +7.6       --        0      --          signoff-dtf_tile.rst
 77   rainy_dtf  release       +16.9     0         +10.2      --        0      --          signoff-rainy_dtf.rst
+78   rainy_dtf  study         --        --        --         --        --     --          17-clock-structure.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

@@ -103,8 +103,11 @@ records Power at the specified corner).
   failed by 2.19 ps on `in_valid` (run 71).
 - The recovery margins are 15 ps in the tile and 17 ps at the top, from the
   slack each keeps at sign-off (specification, Power). Register paths read
-  within 0.2 ps of sign-off, but port paths up to 1.6 ps apart, in either
-  direction, for a cause not traced. The top's worst path at sign-off, from
+  within 0.2 ps of sign-off, but input port paths up to 1.6 ps apart, in
+  either direction, since each timer names as the budgets' reference another
+  of the registers that lie equally near the mean clock arrival, whose late
+  and early arrivals differ by up to 1.2 ps (run 78). The inputs keep over
+  25 ps at sign-off. The top's worst path at sign-off, from
   the input unit into a feeder, reads +16.9 ps (run 75), and the flow's final
   report +17.0 ps.
 - The aims of fewer stages, less spread and less clock power at the top's
@@ -185,7 +188,7 @@ empty home folder and the distribution's own Python passed all eleven steps
 in 14 min 3 s on this machine's 15 cores, the proofs taking 6 min of it. `make all` builds both
 levels to GDS and their views, `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
-mode), and `make signoff` rebuilds everything and runs the whole sign-off of
+mode at each corner), and `make signoff` rebuilds everything and runs the whole sign-off of
 each level and the project's own checks (`make checks`).
 
 We keep `build/` as a link to a folder outside the checkout, for example
