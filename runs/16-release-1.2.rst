@@ -158,7 +158,7 @@ judges its own. The figures below are its own.
 Run 55
 ------
 
-A fresh clone of 7836c18 at ``/work/rel12``, beside the locked limits, with
+A fresh clone of 7836c18, beside the locked limits, with
 ``build/`` an empty link, rebuilt both levels and signed both off, and every
 check of the project's own passed, in 116 min 32 s. Other runs shared the
 machine for most of that time. The ``lock`` check now ran and passed at both

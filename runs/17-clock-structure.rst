@@ -7,7 +7,7 @@ timer's disagreement with sign-off, the clock structure of the tile and of the
 top, the recovery margins, and a trial of the equivalence checker on the
 surviving mutants. The RTL, the constraints and the bench are those of release
 1.2. Runs 60 to 63 are studies on the layouts of release 1.2
-(``/work/rel12``, run 55); runs 64 to 69 rebuilt the levels in the working
+(built by run 55 in a fresh clone of 7836c18); runs 64 to 69 rebuilt the levels in the working
 tree; run 71 is ``make signoff SIGNOFF_FLAGS=--record`` on the result of
 run 69, run 72 a trial after it, and run 73 the power and drop checks. Run 74
 rebuilt both levels at ebc85f5 with the stream inputs held to the whole
