@@ -1,11 +1,13 @@
 # MUTANT PROOFS
 # Each proof shows that a surviving mutant of the sign-off draw changes no output of its
-# harness. Its bad twin, a nearby change that does alter an output, must end in a
-# counterexample in the same harness. tile_99's twin runs only the task that reads the
-# mutated tree, since its controller task alone takes about 13 minutes.
+# harness. Its bad twin, a nearby change that does alter an output of the tile or the top,
+# must end in a counterexample in the same harness. tile_5 also runs a harness check, a
+# change that alters its harness's outputs but no tile port. tile_99's twin runs only the
+# task that reads the mutated tree, since its controller task alone takes about 13 minutes.
 PROOF_DIR := build/proofs
 PROOFS := tile_99 tile_5 tile_21 tile_27 tile_110 top_6
 BAD_TASKS_tile_99 := tree
+CHECKS_tile_5 := harness_bad
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS))
 
@@ -14,3 +16,6 @@ proofs: $(addprefix proof-,$(PROOFS))
 $(addprefix proof-,$(PROOFS)): proof-%:
 	scripts/run_proof.sh $* tests/cases/mutants/$*.patch $(PROOF_DIR)/$*
 	scripts/run_proof.sh $* tests/cases/mutants/$*_bad.patch $(PROOF_DIR)/$*_bad fail $(BAD_TASKS_$*)
+	for check in $(CHECKS_$*); do \
+	  scripts/run_proof.sh $* tests/cases/mutants/$*_$$check.patch $(PROOF_DIR)/$*_$$check fail $(BAD_TASKS_$*) || exit 1; \
+	done
