@@ -74,6 +74,7 @@ set route_entry_slack -50 ;# ps, worst setup slack at SS that detailed routing m
 # LEAKAGE RECOVERY
 set recovery_setup_margin 17 ;# ps at SS: 15 ps kept at sign-off, 1.4 ps taken back after the swaps, 0.2 ps of timers' difference (doc/spec.rst)
 set recovery_hold_margin 8 ;# ps at FF
+set kept_setup_margin 15.2 ;# ps at SS: 15 ps kept at sign-off, 0.2 ps of timers' difference
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

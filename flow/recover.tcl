@@ -207,6 +207,76 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "recovery round $round: [llength $late] cells went back"
 }
 
+# SPEED-UP TO THE KEPT MARGIN
+# The routed layout can end below the slack that the level keeps at sign-off, since the repairs
+# before routing judge estimated wires. Cells on such paths take the next lower threshold voltage,
+# worst paths first, which keeps footprint and routing. A move goes back when it leaves a cell
+# with less hold slack at FF than the recovery allows.
+proc lower_twin {master} {
+    foreach {from to} {R L L SL} {
+        if {[string match "*_ASAP7_75t_$from" $master]} {
+            return [twin $master $to]
+        }
+    }
+    return ""
+}
+
+proc speed_up_paths {margin} {
+    global recovery_hold_margin
+    set moved 0
+    set returned 0
+    for {set round 1} {$round <= 10} {incr round} {
+        sta::find_requireds
+        set ends [find_timing_paths -path_delay max -scenes SS -slack_max $margin \
+            -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set changed {}
+        foreach end $ends {
+            foreach point [get_property $end points] {
+                set inst [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$inst eq "" || [dict exists $changed [get_full_name $inst]]} {
+                    continue
+                }
+                set master [get_property $inst ref_name]
+                set slack [setup_slack $inst]
+                set faster [lower_twin $master]
+                if {$slack eq "" || $slack >= $margin || $faster eq "" || [string match ICG* $master]} {
+                    continue
+                }
+                replace_cell $inst $faster
+                dict set changed [get_full_name $inst] [list $inst $master]
+            }
+        }
+        if {[dict size $changed] == 0} {
+            break
+        }
+
+        sta::find_requireds
+        set back 0
+        dict for {name entry} $changed {
+            lassign $entry inst master
+            set hold [hold_slack $inst]
+            if {$hold ne "" && $hold < $recovery_hold_margin} {
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+                incr back
+            }
+        }
+        incr moved [expr {[dict size $changed] - $back}]
+        incr returned $back
+        puts [format "speed-up round %d: %d paths below %.1f ps, %d cells moved, %d went back, worst %.1f ps" \
+            $round [llength $ends] $margin [dict size $changed] $back [worst_slack -max -scene SS]]
+        if {$back == [dict size $changed]} {
+            break
+        }
+    }
+    puts "speed-up: $moved cells to a lower threshold voltage, $returned went back"
+    return $moved
+}
+
+set sped_up [speed_up_paths $kept_setup_margin]
+
 # Slack on the extracted wires once the swaps are done, ahead of the routed repair.
 set recovered_setup [worst_slack -max -scene SS]
 set recovered_hold [worst_slack -min -scene FF]
@@ -234,6 +304,7 @@ set leakage_after [standard_cell_leakage SS $reports/recover_power_after.txt]
 set counts_after [vt_counts]
 set summary [open $reports/recover_leakage.txt w]
 puts $summary [format "standard-cell leakage at SS %.3f mW before, %.3f mW after" $leakage_before $leakage_after]
+puts $summary [format "%d cells moved to a lower threshold voltage to keep %.1f ps of setup at SS" $sped_up $kept_setup_margin]
 puts $summary [format "after the swaps, on sign-off's extraction: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or load violations" $recovered_setup $recovered_hold $limit_violations]
 foreach vt {R L SL} {
     puts $summary [format "%-3s cells %7d before %7d after" $vt [dict get $counts_before $vt] [dict get $counts_after $vt]]
