@@ -491,6 +491,18 @@ release 1.3. With a margin of 17 ps the top read +15.7 ps at sign-off, on the
 input port path to the pin gate, which the layout read 1.3 ps better (run
 71).
 
+The repairs ahead of routing judge estimated wires, so a routed level can
+end below the slack it keeps, and a change in the tile's views moves the
+top's paths by several picoseconds. After the recovery, every cell on a path
+that ends below the kept slack plus 0.2 ps (10.2 ps in the tile, 15.2 ps at
+the top) therefore takes the next lower threshold voltage, worst paths
+first, in up to ten rounds with one timing update each. A move goes back
+where the cell's hold slack at FF falls below 8 ps. The twins share
+footprint and pins, so the routing stands. On the layouts of release 1.3
+the step moves nothing. Asked for 25.2 ps at the top, it moved 933 cells in
+three rounds and raised setup at SS from +17.0 to +25.2 ps, with hold at FF
++8.4 ps.
+
 Timing exceptions
 -----------------
 
