@@ -255,6 +255,23 @@ endef
 $(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),$(foreach corner,$(MODE_CORNERS),\
   $(eval $(call mode_sdc,$(level),$(mode),$(corner))))))
 
+# INPUT TRANSITION LIMIT
+# The largest transition at the data inputs at which every input budget holds, found on the
+# routed level as the views time it, at SS for setup and at FF for hold. No layout stage reads it.
+LIMIT_CORNERS := SS FF
+input_limits = $(foreach corner,$(LIMIT_CORNERS),build/$(1)/input_transition_$(call lower,$(corner)).txt)
+
+.PHONY: input-limits
+input-limits: $(call input_limits,$(TILE)) $(call input_limits,$(TOP))
+
+define input_limit
+build/$(1)/input_transition_$(call lower,$(2)).txt: build/$(1)/final.odb build/$(1)/final.spef flow/input_transition.tcl \
+  flow/$(1)_settings.tcl $(3) $(FLOW_COMMON)
+	$$(call pnr,$(1),flow/input_transition.tcl,input_transition_$(call lower,$(2)),$(2))
+endef
+$(foreach corner,$(LIMIT_CORNERS),$(eval $(call input_limit,$(TILE),$(corner),$(TILE_SDC))))
+$(foreach corner,$(LIMIT_CORNERS),$(eval $(call input_limit,$(TOP),$(corner),$(TOP_SDC) $(TILE_VIEWS))))
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv once a change has moved the figures.
 SIGNOFF_FLAGS ?=
 
