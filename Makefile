@@ -234,7 +234,7 @@ test:
 # HAND-OFF AND SIGN-OFF
 # A whole sign-off run empties its own folder, so the two levels run one after the other,
 # the tile first because the top's run needs the tile's verdict.
-views: views-tile views-top mode-sdcs
+views: views-tile views-top mode-sdcs handoff-views
 
 # Each mode's constraints, written back from the routed level with the budgets' reference
 # resolved, one session a mode and corner as sign-off times them: the register nearest the
@@ -258,11 +258,22 @@ $(foreach level,$(TILE) $(TOP),$(foreach mode,$(MODES),$(foreach corner,$(MODE_C
 # INPUT TRANSITION LIMIT
 # The largest transition at the data inputs at which every input budget holds, found on the
 # routed level as the views time it, at SS for setup and at FF for hold. No layout stage reads it.
+# It goes into hand-off copies of the views under build/LEVEL/handoff.
 LIMIT_CORNERS := SS FF
 input_limits = $(foreach corner,$(LIMIT_CORNERS),build/$(1)/input_transition_$(call lower,$(corner)).txt)
+level_libs = $(foreach corner,ss tt ff,build/$(1)/$(1)_$(corner).lib)
+handoff_libs = $(foreach corner,ss tt ff,build/$(1)/handoff/$(1)_$(corner).lib)
+limit_views = python3 scripts/input_transition.py --level $(1) --views $(call level_libs,$(1)) --out-dir $(2)
 
-.PHONY: input-limits
+# LIMITED_VIEWS names the levels whose own views carry the limit too, written into them after
+# each views session. The top's layout reads the tile's views, so naming the tile there lays
+# the top out again against its limit.
+LIMITED_VIEWS ?=
+limited_stamp = $(if $(filter $(1),$(LIMITED_VIEWS)),build/$(1)/limited_views.txt)
+
+.PHONY: input-limits handoff-views
 input-limits: $(call input_limits,$(TILE)) $(call input_limits,$(TOP))
+handoff-views: $(call handoff_libs,$(TILE)) $(call handoff_libs,$(TOP))
 
 define input_limit
 build/$(1)/input_transition_$(call lower,$(2)).txt: build/$(1)/final.odb build/$(1)/final.spef flow/input_transition.tcl \
@@ -270,7 +281,26 @@ build/$(1)/input_transition_$(call lower,$(2)).txt: build/$(1)/final.odb build/$
 	$$(call pnr,$(1),flow/input_transition.tcl,input_transition_$(call lower,$(2)),$(2))
 endef
 $(foreach corner,$(LIMIT_CORNERS),$(eval $(call input_limit,$(TILE),$(corner),$(TILE_SDC))))
-$(foreach corner,$(LIMIT_CORNERS),$(eval $(call input_limit,$(TOP),$(corner),$(TOP_SDC) $(TILE_VIEWS))))
+$(foreach corner,$(LIMIT_CORNERS),$(eval $(call input_limit,$(TOP),$(corner),$(TOP_SDC) $(TILE_VIEWS) \
+  $(call limited_stamp,$(TILE)))))
+
+$(call handoff_libs,$(TILE)) &: $(call input_limits,$(TILE)) $(call level_libs,$(TILE)) $(call limited_stamp,$(TILE)) \
+  scripts/input_transition.py
+	$(call limit_views,$(TILE),build/$(TILE)/handoff)
+# The top's hand-off also holds the top's worst transition at the tiles' inputs to the tile's limit.
+$(call handoff_libs,$(TOP)) &: $(call input_limits,$(TOP)) $(call input_limits,$(TILE)) $(call level_libs,$(TOP)) \
+  $(call limited_stamp,$(TOP)) scripts/input_transition.py
+	$(call limit_views,$(TOP),build/$(TOP)/handoff)
+
+define limited_views
+build/$(1)/limited_views.txt: $(call input_limits,$(1)) $(call level_libs,$(1)) scripts/input_transition.py
+	$(call limit_views,$(1),build/$(1)) > $$@.tmp
+	@mv -f $$@.tmp $$@ && touch $$@
+endef
+$(foreach level,$(TILE) $(TOP),$(eval $(call limited_views,$(level))))
+views: $(call limited_stamp,$(TILE)) $(call limited_stamp,$(TOP))
+$(foreach stage,floorplan scan place congestion cts grt route recover final final_report views,build/$(TOP)/$(stage).key): \
+  $(call limited_stamp,$(TILE))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv once a change has moved the figures.
 SIGNOFF_FLAGS ?=
