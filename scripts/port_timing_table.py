@@ -20,6 +20,7 @@ PORT_ARCS = {"input": ("setup_rising", "hold_rising"), "output": ("rising_edge",
 CLOCK_ARCS = ("min_clock_tree_path", "max_clock_tree_path", "minimum_period", "min_pulse_width")
 CLOCK_TRANSITION = {"related_pin_transition", "input_net_transition"}
 LOAD = "total_output_net_capacitance"
+SLEW = "constrained_pin_transition"
 
 
 class Failure(Exception):
@@ -277,7 +278,8 @@ def read_view(path, level, ports):
                 raise Failure(f"{where}: timing group related to '{related}' not understood")
             kinds = ("cell_rise", "cell_fall") if direction == "output" else ("rise_constraint", "fall_constraint")
             found[kind] += tables(timing, kinds, templates, where)
-        arcs[name] = (direction, found)
+        limit = pin.attributes.get("max_transition")
+        arcs[name] = (direction, found, float(limit) if limit and direction == "input" else None)
     return clocks, arcs
 
 
@@ -405,6 +407,29 @@ def cycles_of(bit, kind, constraints):
 
 
 # MARGINS
+# Entries of a constraint table with the data transition no larger than the pin's max_transition,
+# the limit itself read by linear interpolation
+def within(table, limit):
+    if limit is None or SLEW not in table.variables:
+        return list(table.points())
+    axis = table.variables.index(SLEW)
+    if len(table.variables) == 1:
+        lines = [({}, table.rows[0])]
+    elif axis == 1:
+        lines = [({table.variables[0]: x}, row) for x, row in zip(table.indexes[0], table.rows)]
+    else:
+        lines = [({table.variables[1]: y}, [row[column] for row in table.rows])
+                 for column, y in enumerate(table.indexes[1])]
+    found = []
+    for point, values in lines:
+        slews = table.indexes[axis]
+        found += [(dict(point, **{SLEW: x}), value) for x, value in zip(slews, values) if x <= limit]
+        if slews[0] < limit < slews[-1] and limit not in slews:
+            curve = Table.line([SLEW], [slews], values)
+            found.append((dict(point, **{SLEW: limit}), curve.at(limit)))
+    return found
+
+
 # Entries of a delay table with its load axis read at one load
 def at_load(table, load):
     if LOAD not in table.variables:
@@ -424,14 +449,14 @@ def at_load(table, load):
     return found
 
 
-def evaluate(direction, arcs, mean, budget, constraints, cycles):
+def evaluate(direction, arcs, mean, budget, constraints, cycles, limit=None):
     period = constraints["period"] * cycles
     setup_uncertainty = constraints["uncertainty"]["setup"]
     hold_uncertainty = constraints["uncertainty"]["hold"]
     result = {}
     if direction == "input":
-        setups = [point for table in arcs["setup_rising"] for point in table.points()]
-        holds = [point for table in arcs["hold_rising"] for point in table.points()]
+        setups = [point for table in arcs["setup_rising"] for point in within(table, limit)]
+        holds = [point for table in arcs["hold_rising"] for point in within(table, limit)]
         if setups:
             result["setup"] = max(value for _, value in setups)
             result["setup_margin"] = min(
@@ -514,7 +539,7 @@ def read_means(path):
 def level_section(level, build, constraint_dir, exceptions):
     constraints = read_constraints(level, constraint_dir, exceptions)
     core = core_clock_variable(level, constraint_dir)
-    views = {corner: f"{build}/{level}/{level}_{corner.lower()}.lib" for corner in CORNERS}
+    views = {corner: f"{build}/{level}/handoff/{level}_{corner.lower()}.lib" for corner in CORNERS}
     for path in views.values():
         if not pathlib.Path(path).is_file():
             raise Failure(f"{path}: view not found")
@@ -547,22 +572,57 @@ def level_section(level, build, constraint_dir, exceptions):
 
     results = {}
     clocks = {}
+    limits = set()
     largest_load = 0.0
     for corner, path in views.items():
         clock_arcs, arcs = read_view(path, level, bits)
         clocks[corner] = clock_arcs
         for bit in bits:
-            direction, found = arcs[bit]
+            direction, found, limit = arcs[bit]
+            if direction == "input":
+                limits.add(limit)
             if direction == "output" and found["rising_edge"]:
                 largest_load = max(largest_load, largest_index(found["rising_edge"], {LOAD}))
             budget = budget_of(bit, direction, constraints, core)
             if set(budget) != {"max", "min"}:
                 raise Failure(f"{constraints['files'][1]}: {bit} lacks a -max or -min {direction} delay")
             cycles = cycles_of(bit, direction, constraints)
-            figures = evaluate(direction, found, means[corner], budget, constraints, cycles)
+            figures = evaluate(direction, found, means[corner], budget, constraints, cycles, limit)
             results[(corner, bit)] = (direction, dict(budget, cycles=cycles), figures)
+    if len(limits) != 1 or None in limits:
+        raise Failure(f"{level}: the hand-off views give the inputs no single max_transition")
     return {"level": level, "constraints": constraints, "views": views, "clocks": clocks, "means": means,
-            "report": report, "order": order, "bits": bits, "results": results, "largest_load": largest_load}
+            "report": report, "order": order, "bits": bits, "results": results, "largest_load": largest_load,
+            "limit": limits.pop(), "derivation": read_derivations(level, build)}
+
+
+# INPUT TRANSITION
+DERIVED_LIMIT = re.compile(r"^limit corner (\S+) check (\S+) slew_ps ([-\d.]+) bound (\S+) binding (\S+) "
+                           r"slack_ps ([-\d.]+)")
+DERIVED_VALUE = re.compile(r"^(driver|block) (?:(\S+) )?(\S+) slew_ps ([-\d.]+)$")
+
+
+def read_derivations(level, build):
+    found = {}
+    for corner in CORNERS:
+        path = pathlib.Path(f"{build}/{level}/input_transition_{corner.lower()}.txt")
+        if not path.is_file():
+            raise Failure(f"{path}: not found, run make input-limits")
+        entry = {"path": str(path), "drivers": {}, "blocks": {}}
+        for line in path.read_text().splitlines():
+            limit = DERIVED_LIMIT.match(line)
+            value = DERIVED_VALUE.match(line)
+            if limit:
+                keys = ("corner", "check", "slew", "bound", "binding", "slack")
+                entry.update(dict(zip(keys, limit.groups())))
+            elif value and value.group(1) == "driver":
+                entry["drivers"][value.group(3)] = float(value.group(4))
+            elif value:
+                entry["blocks"][value.group(3)] = float(value.group(4))
+        if "slew" not in entry:
+            raise Failure(f"{path}: no limit line")
+        found[corner] = entry
+    return found
 
 
 def read_view_ports(path, level):
@@ -638,8 +698,10 @@ def render_level(section):
                       for key in ("setup_margin", "hold_margin")]
             (inputs if direction == "input" else outputs).append(cells)
 
+    lines += input_transition_lines(section)
     if inputs:
-        lines += paragraph("Inputs, setup and hold to the rising edge of ``clk``:")
+        lines += paragraph(f"Inputs, setup and hold to the rising edge of ``clk``, at input transitions up to "
+                           f"{section['limit']:g} ps:")
         lines += table(["ports", "corner", "budget max / min (ps)", "setup (ps)", "hold (ps)",
                         "setup margin (ps)", "hold margin (ps)"], inputs)
         lines.append("")
@@ -661,6 +723,44 @@ def render_level(section):
     return lines
 
 
+def driver_cell(constraints):
+    for line in tcl_lines(constraints["files"][1]):
+        match = re.search(r"set_driving_cell -lib_cell (\S+)", line)
+        if match:
+            return match.group(1)
+    raise Failure(f"{constraints['files'][1]}: no driving cell")
+
+
+def input_transition_lines(section):
+    derivation = section["derivation"]
+    lines = paragraph(
+        f"The hand-off views give every data input a max_transition of {section['limit']:g} ps, the largest "
+        f"transition at which every input budget holds on the routed level at SS (setup) and FF (hold), "
+        f"rounded down to the picosecond (``make input-limits``, from "
+        + " and ".join(f"``{entry['path']}``" for entry in derivation.values())
+        + "). The clock inputs keep the view's own max_transition. The driver column gives the transition of "
+        f"``{driver_cell(section['constraints'])}`` at the inputs of the level, as the constraints drive them.")
+    rows = []
+    for corner, entry in derivation.items():
+        slew = f"{float(entry['slew']):.1f}"
+        if entry["bound"] == "index":
+            slew = f"above {slew}"
+        drivers = entry["drivers"]
+        worst = max(drivers, key=drivers.get)
+        rows.append([corner, entry["check"], slew, f"``{entry['binding']}``", f"{float(entry['slack']):.2f}",
+                     f"{min(drivers.values()):.1f} to {drivers[worst]:.1f} (``{worst}``)"])
+    lines += table(["corner", "check", "limit (ps)", "input with least slack", "its slack (ps)",
+                    "driver transition (ps)"], rows)
+    lines.append("")
+    blocks = {corner: entry["blocks"] for corner, entry in derivation.items() if entry["blocks"]}
+    if blocks:
+        lines += paragraph("The largest transition that the level drives into the blocks' data inputs is "
+                           + " and ".join(f"{max(pins.values()):.1f} ps at {corner} "
+                                          f"(``{max(pins, key=pins.get)}``)" for corner, pins in blocks.items())
+                           + ".")
+    return lines
+
+
 def bullet(text):
     return textwrap.wrap(text, 78, initial_indent="- ", subsequent_indent="  ")
 
@@ -678,7 +778,9 @@ def document(sections, command):
         "The budgets of the constraints are counted from the mean clock arrival at the level's own registers "
         "instead, so the insertion delay of the view is added back before the two are compared.")
     lines += bullet("Setup, hold and clock to output are the worst entry of each table over its transition "
-                    "indexes, rise and fall, and then the least and the greatest over the bits of the port.")
+                    "indexes, rise and fall, and then the least and the greatest over the bits of the port. "
+                    "The data transition of an input is taken up to the max_transition of its pin, the limit "
+                    "itself read by linear interpolation.")
     lines += bullet("Outputs are read at the load of the constraints (``set_load``), by linear interpolation "
                     "on the load index of the view.")
     lines += bullet("The cell derates of the constraints are applied to clock to output, as a timer applies "
