@@ -267,7 +267,8 @@ limit_views = python3 scripts/input_transition.py --level $(1) --views $(call le
 
 # LIMITED_VIEWS names the levels whose own views carry the limit too, written into them after
 # each views session. The top's layout reads the tile's views, so naming the tile there lays
-# the top out again against its limit.
+# the top out again against its limit. A level taken out of it again keeps the limit in its
+# views until they are written afresh, so remove them then.
 LIMITED_VIEWS ?=
 limited_stamp = $(if $(filter $(1),$(LIMITED_VIEWS)),build/$(1)/limited_views.txt)
 
