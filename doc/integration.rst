@@ -33,14 +33,16 @@ view                                   file
 =====================================  ========================================
 layout                                 ``build/rainy_dtf/final.gds``
 abstract                               ``build/rainy_dtf/rainy_dtf.lef``
-timing at SS, TT and FF                ``build/rainy_dtf/rainy_dtf_{ss,tt,ff}.lib``
+timing at SS, TT and FF                ``build/rainy_dtf/handoff/rainy_dtf_{ss,tt,ff}.lib``
 netlist and parasitics                 ``build/rainy_dtf/final.v``,
                                        ``build/rainy_dtf/final.spef``
 constraints of each mode and corner    ``build/rainy_dtf/rainy_dtf_{func,shift}_{ss,tt,ff}.sdc``
 pin order                              ``flow/rainy_dtf.pins``
 =====================================  ========================================
 
-The tile's views have the same names under ``build/dtf_tile/``. Each Liberty
+The tile's views have the same names under ``build/dtf_tile/``. The Liberty
+views handed off are copies of the level's own views in ``handoff/`` that carry
+the input transition limit (Input transition). Each Liberty
 view is written from the routed level with its extracted parasitics and
 propagated clocks, in a session of its own corner. The kit has a single set of
 extraction rules, so one SPEF serves SS, TT and FF. The constraints of each
@@ -156,7 +158,64 @@ constraints are ``constraints/rainy_dtf.func.sdc``,
 ``constraints/rainy_dtf.shift.sdc`` and ``constraints/rainy_dtf.ports.sdc``.
 
 The port timing tables read setup, hold and clock to output from the views
-and give the margin left in each budget at SS and FF.
+and give the margin left in each budget at SS and FF, with the inputs taken up
+to their input transition limit.
+
+Input transition
+----------------
+
+The hand-off views limit the transition at every data input to 173 ps at the
+macro and 101 ps at the tile. The limit stands as the max_transition of each
+input pin in the views of all three corners, and every input budget holds at
+SS and FF within it. The views' tables go on to about 320 ps, so it is the
+limit, not the range of the tables, that bounds the transition at an input.
+
+We derive the limit on the routed level with ``make input-limits``
+(``flow/input_transition.tcl``). Each level is timed from ``final.odb`` and
+``final.spef`` as its views are written, with propagated clocks and without
+port drivers, in one session for each corner: SS for setup and FF for hold.
+The same transition is set at every data input and raised in steps of 10 ps up
+to 320 ps, the views' largest index, and bisection to 0.1 ps then finds the
+largest transition at which no input has negative slack. The limit is the
+lesser of the two corners, rounded down to the picosecond.
+
+=========  ======  =====  ===============  ===========================
+level      corner  check  largest (ps)     binding input
+=========  ======  =====  ===============  ===========================
+macro      SS      setup  173.4            ``in_data[97]``
+macro      FF      hold   at least 320     none
+tile       SS      setup  101.0            ``cfg_valid``
+tile       FF      hold   at least 320     none
+=========  ======  =====  ===============  ===========================
+
+- The layout's timer is the stricter of the two readings, so it sets the
+  limit. Where it leaves the binding input 0.01 ps, the views' tables cut at
+  the limit leave ``in_data`` +6.4 ps at the macro and ``cfg_valid`` +1.9 ps
+  at the tile.
+- ``BUFx4_ASAP7_75t_L``, the driver of the constraints, gives 11.6 to 36.5 ps
+  at the stream inputs at SS, and at most 43.6 ps at any input of the macro
+  (``scan_in[0]``). At the tile it gives at most 21.1 ps (``wr_addr[4]``) and
+  14.1 ps at ``cfg_valid``. The input paths are therefore left as they are.
+- Inside the macro the top drives the tiles' data inputs with at most 80.9 ps
+  at SS (``u_tile_1/wr_data[15]``), within the tile's limit.
+- ``clk`` and ``ring_clk`` get no derived limit and keep the max_transition
+  that the view is written with. Their transition moves the insertion delay
+  and the registers' mean arrival that every budget counts from, which the
+  views carry in their clock tables, so it is a matter for the chip's clock
+  tree.
+- The limit is found with the functional constraints, with which the views are
+  written. The shift mode keeps the same budgets on the stream and was not
+  derived on its own.
+
+The views that the layouts write and read are kept without the limit. Laid out
+against the tile's limit, the top kept +14.9 ps of setup slack at SS and +5.9
+ps of hold slack at FF in the flow's final report, against +17.0 and +10.3 ps,
+and the macro's own limit became 273 ps (run 80). The hand-off copies are
+written by ``make views`` (``scripts/input_transition.py``), which stops if
+the driver of the constraints or the top at a tile input is slower than the
+limit, if a view has no data input, or if a derivation did not finish. ``make
+LIMITED_VIEWS=dtf_tile`` writes the limit into the tile's own views as well,
+so that the top is laid out against it.
 
 Clocks
 ------

@@ -123,10 +123,12 @@ records Power at the specified corner).
   review item P3). Those that take the tile's ports are held near the mean by
   the port-skew limit; for the reset chain's last two flip-flops and the
   SRAM's gates a latency of their own was not tried.
-- The port timing tables take each view table's worst entry, at input
-  transitions up to 320 ps, against the mean register arrival M; at that slew
-  `in_data` reads -14.0 ps of setup margin at SS (`in_valid` +7.8 ps), where
-  the top's sign-off and flat timing pass those paths.
+- The hand-off Liberty views limit the transition at the data inputs to
+  173 ps at the macro and 101 ps at the tile, the largest at which every input
+  budget holds on the routed layout at SS and FF (`make input-limits`,
+  integration notes, Input transition). The port timing tables read the inputs
+  within it. The views that the layouts read carry no such limit, and the
+  clock inputs have none.
 - The equivalence checker proved none of the surviving mutants equal
   (`tools/README.rst`): tile 5, 21, 27, 99 and 110 ended without an answer and
   top 6 can't be judged with the tiles as black boxes, so the SymbiYosys
@@ -187,8 +189,8 @@ netlist equals the RTL. A run of `.ci/run` on a clean clone of 08a7cfb with an
 empty home folder and the distribution's own Python passed all eleven steps
 in 14 min 3 s on this machine's 15 cores, the proofs taking 6 min of it. `make all` builds both
 levels to GDS and their views, `make views` writes the hand-off views (GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each
-mode at each corner), and `make signoff` rebuilds everything and runs the whole sign-off of
+LEF, Liberty at SS, TT and FF with the input transition limit, netlist, SPEF
+and the constraints of each mode at each corner), and `make signoff` rebuilds everything and runs the whole sign-off of
 each level and the project's own checks (`make checks`).
 
 We keep `build/` as a link to a folder outside the checkout, for example
