@@ -113,4 +113,6 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 76   dtf_tile   release       +11.0     0         +7.6       --        0      --          signoff-dtf_tile.rst
 77   rainy_dtf  release       +16.9     0         +10.2      --        0      --          signoff-rainy_dtf.rst
 78   rainy_dtf  study         --        --        --         --        --     --          17-clock-structure.rst
+79   both       input limit   --        --        --         --        --     --          18-input-transition.rst
+80   rainy_dtf  final         +14.9     0         +5.9       --        0      --          18-input-transition.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
