@@ -81,7 +81,7 @@ build/$(TILE)/floorplan.key: build/$(TILE)/synth.v FORCE
 build/$(TILE)/scan.key: build/$(TILE)/floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/scan_swap.tcl flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/place.key: build/$(TILE)/scan.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/$(TILE)_settings.tcl \
+	@$(STAMP) $@ $< flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/$(TILE)_settings.tcl \
 	  $(TILE_SDC) $(FLOW_COMMON)
 build/$(TILE)/cts.key: build/$(TILE)/place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
@@ -117,7 +117,7 @@ build/$(TOP)/floorplan.key: build/$(TOP)/synth.v $(TILE_VIEWS) FORCE
 build/$(TOP)/scan.key: build/$(TOP)/floorplan.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/scan_swap.tcl flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/place.key: build/$(TOP)/scan.odb $(TILE_VIEWS) FORCE
-	@$(STAMP) $@ $< $(TILE_VIEWS) flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/$(TOP)_settings.tcl \
+	@$(STAMP) $@ $< $(TILE_VIEWS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/$(TOP)_settings.tcl \
 	  $(TOP_SDC) $(FLOW_COMMON)
 build/$(TOP)/congestion.key: build/$(TOP)/place.odb $(TILE_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TILE_VIEWS) flow/congestion.tcl flow/strip_usage.py flow/$(TOP)_settings.tcl flow/$(TOP)_outline.tcl $(FLOW_COMMON)

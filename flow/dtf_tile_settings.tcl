@@ -39,6 +39,14 @@ set asynchronous_inputs {}
 set place_density 0.75
 set place_seed 1
 
+# SPARE CELLS
+# One cluster for every spare_cells_per_cluster cells, and the named units' own clusters
+# (doc/floorplan.rst, Spare cells)
+set spare_kinds {TIELOx1 TIEHIx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 BUFx2 AOI21x1 AOI22x1 AO22x1 XOR2x2 SDFHx1}
+set spare_vt R
+set spare_cells_per_cluster 2000
+set spare_units {control control.* 7 tests tests.* 8}
+
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
