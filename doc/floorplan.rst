@@ -447,9 +447,9 @@ placement is redone with the chains in.
 =======  ======================  =========  ==========================
 level    chains                  clock      flip-flops
 =======  ======================  =========  ==========================
-tile     ``scan_in[0..1]`` to    ``clk``    3,739 and 3,740
+tile     ``scan_in[0..1]`` to    ``clk``    3,757 and 3,758
          ``scan_out[0..1]``
-top      16, 17, 18              ``clk``    1,495 or 1,496 each
+top      16, 17, 18              ``clk``    1,507 or 1,508 each
 top      19                      ring_clk   491
 top      0 to 15                 ``clk``    through the tiles, two each
 =======  ======================  =========  ==========================
@@ -470,6 +470,107 @@ top      0 to 15                 ``clk``    through the tiles, two each
   crossing's one-period bound would otherwise apply.
 - The clock tree, hold buffers and repairs must leave every chain whole.
   ``scripts/check_scan.py`` traces them again on the final DEF.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fix after the base layers are
+frozen can be made in metal alone (integration notes, Metal-only fixes). They
+are grouped in clusters of 14 cells, each with its own tie cells. The kinds
+follow the logic that synthesis gives each level: the tile is rich in XOR and
+XNOR gates (4,068 of 41,502 cells) and AO22 and AO32 selects, the top in
+AO22 to AO332 selects and has no XOR at all.
+
+==================================  ====================  ====================
+cell (RVT)                          tile cluster          top cluster
+==================================  ====================  ====================
+``TIELOx1``, ``TIEHIx1``            1 each                1 each
+``NAND2x1``, ``NOR2x1``             2 each                2 each
+``INVx1``                           2                     2
+``BUFx2``                           1                     1
+``AOI21x1``, ``AOI22x1``            1 each                1 each
+``AO22x1``                          1                     2
+``XOR2x2``                          1                     --
+``SDFHx1``                          1                     1
+width, area                         5.62 um, 1.52 um2     5.51 um, 1.49 um2
+==================================  ====================  ====================
+
+An AO22 with one of the inverters is a two-to-one multiplexer, which the kit
+does not have as a cell. The flip-flop adds a register bit, or a stage to a
+counter or a state machine, and the NAND, NOR and AOI gates the conditions
+around it.
+
+Number
+~~~~~~
+
+Every level gets one cluster for each 2,000 of its cells, spread over all of
+them, which puts a cluster within about 15 um of any cell of the tile. The
+units that decide results get clusters of their own among their registers, in
+number after the registers they hold: seven for the tile's controller (793
+registers) and eight for its tests (849). At the top the eight feeder slices
+are copies of one RTL module, so a fix to it is made once in each slice: they
+get two clusters a slice, and the input unit (424 registers) and the collector
+(352) four each. The tile's copies share one layout, so a tile fix uses the
+same spares in all eight.
+
+=====================  ======================  ============  ===========  =========
+level                  cells at placement      spread        units        spares
+=====================  ======================  ============  ===========  =========
+``dtf_tile``           41,501                  21            15           36 x 14
+``rainy_dtf``          23,571                  12            24           36 x 14
+=====================  ======================  ============  ===========  =========
+
+The spares take 54.6 um2 of the tile's 9,571 um2 core (0.6%) and 54.0 um2 of
+the top's strip (0.8%). With them the tile's placement region is at 73.2% and
+the strip at 70.9% (``make check-floorplan``).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Every spare is RVT, the kit's highest threshold. A cluster leaks about 10.3
+nW at SS in RVT, 70.6 nW in LVT and 449 nW in SLVT (Liberty's leakage averaged
+over input states), so the macro's 324 clusters leak 3.3 uW in RVT against 23
+uW in LVT, beside 2.10 mW of standard-cell leakage at idle. An RVT gate is 6
+to 13 ps slower than its LVT twin at SS (NAND2x1 and AO22x1 at 20 ps of slew
+and 2.9 fF). After recovery 81% of the tile's cells and 76% of the top's are
+RVT at the clock, so a fix of one or two gates on a path with some 30 ps of
+slack meets the clock in RVT. A fix on a path with less slack would not meet
+it in any flavour without a change to the base layers, since a flavour is
+itself a base layer.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` places the clusters after the first global placement, so
+their places come from where the cells have settled. The level's cells are cut
+in two along the longer side of their spread, in proportion to the clusters
+that each side takes, until each group holds one cluster's share, and each
+cluster stands at its group's median x and y. The same cut over a unit's
+registers places the unit's clusters. A median lies among cells, so no cluster
+lands on the tile's SRAM or in the top's channels. The cells of a cluster are
+set side by side in the nearest row.
+
+- Gate inputs are tied to the cluster's TIELO or TIEHI, the NOR gates' to
+  TIEHI and all others' to TIELO, which turns off the series stack of each
+  gate. Outputs are left open.
+- The gates, ties and tie nets are ``dont_touch``, so that repair neither
+  uses nor removes them. The flip-flops are not, because the tree builder stops
+  at a ``dont_touch`` register.
+- The flip-flop's D is tied low. It takes the gated clock of the nearest
+  register behind a clock gate of ``clk`` and ``scan_en``, and the stitcher puts
+  it on the chain at its place, so the gating share, the tree and the chains
+  stay whole. The chains keep their parity.
+- The clusters stay fixed through the timing-driven placement, which places the
+  logic around them, are legalized with it, and then stay fixed through every
+  later stage. They are part of the base layers.
+
+Sign-off needs no entry for them: structure, equiv, rtl, crossings, placement
+and routing pass at both levels as they are (the spare-cell build of
+760b6d1). On that build the tile's setup at SS is +15.0 ps and its hold at FF
++9.0 ps (release 1.3: +11.0 and +7.7 ps), and the top's +12.3 and +8.0 ps
+(+17.0 and +10.3 ps), short of the 15 ps that the top must keep. The top built
+without spares on the same tile's views reads +12.5 ps, so the loss comes from
+the tile's new views and not from the top's spares (run record Spare cells).
 
 Checks
 ------

@@ -273,17 +273,17 @@ The macro has 20 chains. Chains 2k and 2k+1 run through tile k, chains 16 to
 18 through the top's core logic, and chain 19 through the ring. No chain mixes
 clocks. The ASAP7 scan flip-flop ``SDFH`` has only an inverting output, so a
 chain inverts its data when it holds an odd number of flip-flops. The lengths
-below come from ``make check-scan`` on the layouts signed off in run 46. ``make
-check-scan`` traces and shifts every chain and prints
-whether it inverts.
+below come from ``make check-chains`` on the spare-cell build of 760b6d1, and
+count each level's 36 spare flip-flops. ``make check-scan`` traces and shifts
+every chain and prints whether it inverts.
 
 ==========================  ==============  ==============  ===========
 chains                      clock           flip-flops      inverting
 ==========================  ==============  ==============  ===========
-0, 2, 4, ... 14             ``clk``         3,739           yes
-1, 3, 5, ... 15             ``clk``         3,740           no
-16, 17                      ``clk``         1,495           yes
-18                          ``clk``         1,496           no
+0, 2, 4, ... 14             ``clk``         3,757           yes
+1, 3, 5, ... 15             ``clk``         3,758           no
+16, 17                      ``clk``         1,507           yes
+18                          ``clk``         1,508           no
 19                          ``ring_clk``    491             yes
 ==========================  ==============  ==============  ===========
 
@@ -327,6 +327,65 @@ antenna      not run, the kit has no antenna rules        not run, the kit has n
 - The SRAM has no layout in the kit and is an empty cell in the GDS. Sign-off
   took it as its LEF pins. Its layout must be merged at the chip, and DRC and
   LVS run again there.
+
+Metal-only fixes
+----------------
+
+Both levels carry 36 clusters of 14 spare cells (floorplan notes, Spare
+cells), which are part of the base layers. A logic fix found after the base
+layers are frozen is made on them in metal alone. No fix is made in this
+release, and every spare is unused.
+
+The spares are named ``spare_NN_KIND_K``, for cluster NN, with its tie cells
+``spare_NN_tielo_1`` and ``spare_NN_tiehi_1`` on the nets ``spare_NN_low`` and
+``spare_NN_high``. The final DEF gives each cluster's place, and
+``flow/spares.tcl`` prints the unit that each cluster serves. The tile's
+controller has clusters 21 to 27 and its tests 28 to 35; the top's input unit
+has clusters 12 to 15, the feeders 16 to 31 (about two a slice) and
+the collector 32 to 35.
+
+A fix is made as follows.
+
+#. Keep the signed-off ``final.odb`` and ``final.def`` of the level aside as
+   the start.
+#. Synthesize the changed RTL and find the gates that the fix needs. Choose
+   spares of the nearest cluster, inside the unit that the fix touches.
+#. On the final database, disconnect each chosen spare's inputs from its tie
+   net and connect them and its output to the logic nets, with
+   ``dbITerm connect`` and ``disconnect``. A used flip-flop also leaves its
+   scan chain: its SI net is joined to the net that its QN drove, and the
+   flip-flop is renamed after the RTL's register so that the netlist
+   comparisons find it. The chain then inverts once less.
+#. Run ``global_route -start_incremental``, ``odb::dbWire_destroy`` on every
+   net whose pins changed, ``global_route -end_incremental`` and
+   ``detailed_route``. No cell is added, moved, resized or removed, so the
+   fill stays as it is.
+#. Extract, time and write the views again. A tile fix changes one layout,
+   which all eight copies use, and the top is then signed off again on the
+   tile's new views.
+
+Sign-off holds the fix to the start with a ``[frozen]`` table in the level's
+configuration (``signoff/dtf_tile.toml`` or ``signoff/rainy_dtf.toml``), for
+example:
+
+.. code-block:: toml
+
+    [frozen]
+    start = "build/dtf_tile/base/final.def"
+    keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+    except = ["spare_22_nand2_1", "spare_22_inv_1"]
+    reason = "the controller's fix uses a NAND2 and an inverter of cluster 22"
+
+``base_layers`` holds the same cells in the same places, fill included, and
+the spares used are listed under ``except`` with the reason for the fix. The
+logic and netlist checks are left out of ``keep``, since the fix changes
+them. ``[files] synth`` then names the netlist of the new RTL, so that equiv
+compares the fixed layout with it, and rtl with the new RTL.
+
+The metal-only fix flow has not been tried. On the spare-cell build of
+760b6d1, the spares passed sign-off's structure, equiv, rtl, crossings,
+placement and routing checks at both levels with no entry in the
+configuration.
 
 Known weaknesses
 ----------------
