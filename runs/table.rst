@@ -115,4 +115,10 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 78   rainy_dtf  study         --        --        --         --        --     --          17-clock-structure.rst
 79   both       input limit   --        --        --         --        --     --          18-input-transition.rst
 80   rainy_dtf  final         +14.9     0         +5.9       --        0      --          18-input-transition.rst
+81   dtf_tile   final         +11.0     0         +7.7       --        0      7,217       19-spare-cells.rst
+81   rainy_dtf  final         +17.0     0         +10.3      --        0      85,462      19-spare-cells.rst
+82   dtf_tile   final         +15.0     0         +9.0       --        0      7,193       19-spare-cells.rst
+82   rainy_dtf  final         +12.3     0         +8.0       --        0      85,531      19-spare-cells.rst
+83   rainy_dtf  study         +12.5     0         +9.6       --        0      85,440      19-spare-cells.rst
+84   rainy_dtf  study         -2.3      -4.8      +9.0       --        0      85,518      19-spare-cells.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
