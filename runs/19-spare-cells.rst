@@ -6,7 +6,7 @@ base layers are frozen needs new metal only (floorplan notes, Spare cells;
 integration notes, Metal-only fixes). Run 81 is the baseline, a rebuild of
 54da42e on this machine. Run 82 is the spare-cell build of 760b6d1, which
 rebuilt both levels from the floorplan on the baseline's synthesis. Runs 83
-and 82 are studies of the top after it.
+and 84 are studies of the top after it.
 
 Run 82: the spare-cell build
 ----------------------------
