@@ -164,40 +164,40 @@ to their input transition limit.
 Input transition
 ----------------
 
-The hand-off views limit the transition at every data input to 173 ps at the
-macro and 101 ps at the tile. The limit stands as the max_transition of each
-input pin in the views of all three corners, and every input budget holds at
-SS and FF within it. The views' tables go on to about 320 ps, so it is the
-limit, not the range of the tables, that bounds the transition at an input.
+The hand-off views limit the transition at every data input to 320 ps at the
+macro and 73 ps at the tile. The limit stands as the max_transition of each
+input pin in the views of all three corners. At the macro every input budget
+holds at SS and FF up to 320 ps, the views' largest index, so the limit there
+is the range of the tables. At the tile the configuration input binds.
 
 We derive the limit on the routed level with ``make input-limits``
 (``flow/input_transition.tcl``). Each level is timed from ``final.odb`` and
 ``final.spef`` as its views are written, with propagated clocks and without
 port drivers, in one session for each corner: SS for setup and FF for hold.
 The same transition is set at every data input and raised in steps of 10 ps up
-to 320 ps, the views' largest index, and bisection to 0.1 ps then finds the
-largest transition at which no input has negative slack. The limit is the
-lesser of the two corners, rounded down to the picosecond.
+to 320 ps, and bisection to 0.1 ps then finds the largest transition at which
+no input has negative slack. The limit is the lesser of the two corners,
+rounded down to the picosecond. The figures below are from the layouts of
+5eb4a3b (run 86).
 
 =========  ======  =====  ===============  ===========================
 level      corner  check  largest (ps)     binding input
 =========  ======  =====  ===============  ===========================
-macro      SS      setup  173.4            ``in_data[97]``
-macro      FF      hold   at least 320     none
-tile       SS      setup  101.0            ``cfg_valid``
-tile       FF      hold   at least 320     none
+macro      SS      setup  at least 320     none (``in_valid`` +13.85 ps)
+macro      FF      hold   at least 320     none (``in_data[28]`` +37.58 ps)
+tile       SS      setup  73.5             ``cfg_valid``
+tile       FF      hold   at least 320     none (``wr_addr[4]`` +47.15 ps)
 =========  ======  =====  ===============  ===========================
 
-- The layout's timer is the stricter of the two readings, so it sets the
-  limit. Where it leaves the binding input 0.01 ps, the views' tables cut at
-  the limit leave ``in_data`` +6.4 ps at the macro and ``cfg_valid`` +1.9 ps
-  at the tile.
-- ``BUFx4_ASAP7_75t_L``, the driver of the constraints, gives 11.6 to 36.5 ps
-  at the stream inputs at SS, and at most 43.6 ps at any input of the macro
-  (``scan_in[0]``). At the tile it gives at most 21.1 ps (``wr_addr[4]``) and
-  14.1 ps at ``cfg_valid``. The input paths are therefore left as they are.
-- Inside the macro the top drives the tiles' data inputs with at most 80.9 ps
-  at SS (``u_tile_1/wr_data[15]``), within the tile's limit.
+- At the tile's limit the layout's timer leaves ``cfg_valid`` +0.01 ps, and
+  the views' tables read it at -0.6 ps of setup margin at SS. The tables are
+  the stricter reading on this input by 0.6 ps, so the tile's limit is not
+  yet a bound that its own tables honour. The top drives the tiles' data
+  inputs with at most 70.3 ps at SS (``u_tile_6/jet_count[4]``), and the
+  top's own timing on the tile's views passes.
+- ``BUFx4_ASAP7_75t_L``, the driver of the constraints, gives 11.6 to 44.1 ps
+  at the macro's inputs at SS (``scan_in[1]`` the slowest), and 12.7 to 20.7
+  ps at the tile's. The input paths are therefore left as they are.
 - ``clk`` and ``ring_clk`` get no derived limit and keep the max_transition
   that the view is written with. Their transition moves the insertion delay
   and the registers' mean arrival that every budget counts from, which the
@@ -210,7 +210,7 @@ tile       FF      hold   at least 320     none
 The views that the layouts write and read are kept without the limit. Laid out
 against the tile's limit, the top kept +14.9 ps of setup slack at SS and +5.9
 ps of hold slack at FF in the flow's final report, against +17.0 and +10.3 ps,
-and the macro's own limit became 273 ps (run 80). The hand-off copies are
+and the macro's own limit became 273 ps (run 80, on the layouts of 54da42e). The hand-off copies are
 written by ``make views`` (``scripts/input_transition.py``), which stops if
 the driver of the constraints or the top at a tile input is slower than the
 limit, if a view has no data input, or if a derivation did not finish. ``make

@@ -126,15 +126,18 @@ records Power at the specified corner).
   40 ps (floorplan notes, Clock trees).
 - The tile's ungated clock branch holds 14 buffers that delay five
   free-running flip-flops and three gates to the gated trees' latency (design
-  review item P3). Those that take the tile's ports are held near the mean by
-  the port-skew limit; for the reset chain's last two flip-flops and the
-  SRAM's gates a latency of their own was not tried.
+  review item P3). Hanging the five flip-flops on the branch's first free
+  buffer removed six buffers a tile and 0.12 mW at SS idle, but clocked the
+  port registers ``ack_in`` and ``reset_port_n`` 74 ps ahead of the mean,
+  against sign-off's port-skew limit of 35.6 ps, so it was not kept (run 87).
 - The hand-off Liberty views limit the transition at the data inputs to
-  173 ps at the macro and 101 ps at the tile, the largest at which every input
+  320 ps at the macro and 73 ps at the tile, the largest at which every input
   budget holds on the routed layout at SS and FF (`make input-limits`,
   integration notes, Input transition). The port timing tables read the inputs
   within it. The views that the layouts read carry no such limit, and the
-  clock inputs have none.
+  clock inputs have none. At the tile's limit the tables read ``cfg_valid``
+  at -0.6 ps of setup margin at SS where the layout's timer reads +0.01 ps,
+  so the tile's limit is not yet one that its own tables honour.
 - The equivalence checker proved none of the surviving mutants equal
   (`tools/README.rst`): tile 5, 21, 27, 99 and 110 ended without an answer and
   top 6 can't be judged with the tiles as black boxes, so the SymbiYosys
