@@ -571,6 +571,10 @@ and routing pass at both levels as they are (the spare-cell build of
 (+17.0 and +10.3 ps), short of the 15 ps that the top must keep. The top built
 without spares on the same tile's views reads +12.5 ps, so the loss comes from
 the tile's new views and not from the top's spares (run record Spare cells).
+The recovery's speed-up to the kept margin (specification, Power) then moved
+3 cells of the top to a lower threshold voltage, and the release layouts read
++15.0 and +9.0 ps in the tile and +16.0 and +8.0 ps at the top (run record
+Release 1.4, run 86).
 
 Checks
 ------

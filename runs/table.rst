@@ -121,4 +121,11 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 82   rainy_dtf  final         +12.3     0         +8.0       --        0      85,531      19-spare-cells.rst
 83   rainy_dtf  study         +12.5     0         +9.6       --        0      85,440      19-spare-cells.rst
 84   rainy_dtf  study         -2.3      -4.8      +9.0       --        0      85,518      19-spare-cells.rst
+85   rainy_dtf  recovery      +25.2     0         +8.4       --        --     --          20-release-1.4.rst
+86   dtf_tile   final         +15.0     0         +9.0       --        0      --          20-release-1.4.rst
+86   rainy_dtf  final         +16.0     0         +8.0       --        0      --          20-release-1.4.rst
+87   dtf_tile   final         +14.5     0         +12.6      --        0      --          20-release-1.4.rst
+87   rainy_dtf  final         +17.0     0         +9.0       --        0      --          20-release-1.4.rst
+88   dtf_tile   final         +14.7     0         +7.4       --        0      --          20-release-1.4.rst
+88   rainy_dtf  final         +17.0     0         +8.7       --        0      --          20-release-1.4.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

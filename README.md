@@ -92,12 +92,9 @@ records Power at the specified corner).
 
 ## Open items and known weaknesses
 
-- Release 1.4 adds 504 spare cells to each level (floorplan notes, Spare
-  cells). On the spare-cell build of 760b6d1 the top's setup slack at SS is
-  +12.3 ps, under the 15 ps it must keep; the top rebuilt without spares on
-  the same tile's views reads +12.5 ps, so the tile's new views cost it, not
-  its own spares (run record Spare cells). No whole sign-off was run on these
-  layouts.
+- Spare cells are placed in both levels (floorplan notes, Spare cells), but
+  no metal-only fix has been made on them, so the procedure in the
+  integration notes has not been tried.
 - The tile has 41,501 cells after synthesis, against about 38,000 in the
   plan and 38,007 in release 1.0. RVT cells drive less, so synthesis adds
   cells to meet the clock. Its outline and die did not change.
