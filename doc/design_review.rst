@@ -235,6 +235,11 @@ structure of both levels.
      - None in this release. Idle load meets its target without it (14.0% at
        SS). Gating the feeders' registers above their existing gates
        deepened the top's tree by about 66 ps and missed timing by 197 ps.
+       In release 1.4 the chain to the five free-running flip-flops was
+       removed after the tree (six buffers a tile, 0.12 mW less at SS idle),
+       but the port registers ``ack_in`` and ``reset_port_n`` then sat 74 ps
+       ahead of the mean against sign-off's port-skew limit of 35.6 ps, so
+       the change was not kept (run 87).
      - ``make checks`` (power by unit and kind)
    * - V1
      - The result word's merge_interval field was checked only against its
