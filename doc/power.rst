@@ -9,7 +9,7 @@ eight times its value at the typical corner (TT, 0.7 V, 25 C), and at idle the
 macro draws mostly leakage, so the ratios to full load are hardest at SS. The
 same activity is read at TT as well, and those figures are given beside the
 SS ones. The figures below come from ``make checks`` in the sign-off run on a
-clean checkout of the release commit (run 46 in the run records). The standard
+clean checkout of the release commit (run 89 in the run records). The standard
 cells are given apart from the SRAMs, whose figures rest on a typical-only
 model and are estimates.
 
@@ -42,35 +42,36 @@ Results
 =========  ==============  ===============  ==============  ==============
 load       SS cells        share at SS      TT cells        share at TT
 =========  ==============  ===============  ==============  ==============
-full       27.16 mW        100%             31.79 mW        100%
-partial    8.24 mW         30.3% (max 35%)  7.92 mW         24.9%
-idle       3.80 mW         14.0% (max 15%)  2.32 mW         7.3%
+full       25.73 mW        100%             30.13 mW        100%
+partial    7.82 mW         30.4% (max 35%)  7.50 mW         24.9%
+idle       3.65 mW         14.2% (max 15%)  2.24 mW         7.4%
 =========  ==============  ===============  ==============  ==============
 
 The SRAMs add 2.09, 1.22 and 1.03 mW (estimates) at full, partial and idle
-load, at both corners. Leakage is 2.01 to 2.10 mW at SS and 0.21 to 0.22 mW at TT.
-The figures are those of run 73, on the layouts of ef8387e; release 1.2 read
-28.49 mW, 30.4% and 14.0% at SS.
+load, at both corners. Leakage is 1.91 to 2.00 mW at SS and 0.20 to 0.21 mW at TT.
+The figures are those of run 89, on the layouts of 5eb4a3b; release 1.3 read
+27.15 mW, 30.3% and 14.0% at SS on the same bench (run 81).
 
 By unit, with the tile's units summed over its eight instances:
 
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-tile PEs                   7.698    1.929    0.798    8.662    1.479    0.078
-tile min tree              0.575    0.196    0.139    0.557    0.090    0.018
-tile merge unit            6.145    1.326    0.288    7.358    1.320    0.028
-tile tests                 6.628    1.731    0.326    8.156    1.845    0.032
-tile control               2.933    0.773    0.206    3.555    0.833    0.122
-tile SRAM interface        0.633    0.601    0.592    0.758    0.716    0.704
-tile configuration         0.448    0.125    0.029    0.533    0.124    0.002
-top feeders                1.196    0.819    0.736    1.155    0.662    0.556
-top input unit             0.409    0.253    0.213    0.479    0.280    0.229
-top collector              0.240    0.234    0.219    0.278    0.269    0.249
-top configuration          0.127    0.127    0.127    0.149    0.149    0.149
-top ring                   0.011    0.011    0.011    0.006    0.006    0.006
-top resets                 0.031    0.031    0.031    0.038    0.038    0.038
-top clock to the tiles     0.085    0.085    0.085    0.105    0.104    0.104
+tile PEs                   6.337    1.560    0.700    7.068    1.129    0.067
+tile min tree              0.548    0.175    0.119    0.540    0.084    0.015
+tile merge unit            6.319    1.365    0.288    7.605    1.376    0.027
+tile tests                 6.440    1.698    0.337    7.896    1.789    0.034
+tile control               2.863    0.751    0.198    3.472    0.813    0.119
+tile SRAM interface        0.602    0.571    0.563    0.721    0.681    0.669
+tile configuration         0.426    0.118    0.027    0.507    0.118    0.002
+tile other (spare cells)   0.092    0.022    0.004    0.111    0.023    0.000
+top feeders                1.314    0.926    0.840    1.280    0.770    0.661
+top input unit             0.425    0.267    0.226    0.506    0.305    0.254
+top collector              0.165    0.160    0.146    0.189    0.181    0.161
+top configuration          0.098    0.098    0.098    0.115    0.114    0.114
+top ring                   0.010    0.010    0.010    0.005    0.005    0.005
+top resets                 0.010    0.010    0.010    0.012    0.012    0.012
+top clock to the tiles     0.085    0.084    0.084    0.104    0.103    0.102
 =========================  =======  =======  =======  =======  =======  =======
 
 By kind:
@@ -78,10 +79,10 @@ By kind:
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-clock tree and gates       10.495   3.376    1.509    13.137   4.199    1.858
-registers                  11.082   2.258    0.192    14.038   2.858    0.242
-logic                      3.568    0.518    0.000    4.402    0.641    0.000
-leakage                    2.014    2.088    2.100    0.212    0.217    0.217
+clock tree and gates       9.142    3.044    1.459    11.446   3.784    1.795
+registers                  11.169   2.275    0.191    14.147   2.881    0.242
+logic                      3.518    0.512    0.000    4.341    0.632    0.000
+leakage                    1.905    1.985    2.000    0.197    0.205    0.206
 =========================  =======  =======  =======  =======  =======  =======
 
 By threshold voltage, leakage at SS idle and cells, with the tiles summed:
@@ -89,18 +90,20 @@ By threshold voltage, leakage at SS idle and cells, with the tiles summed:
 =========  ==========  =========  ==========  =========
 Vt         tile mW     tile cells top mW      top cells
 =========  ==========  =========  ==========  =========
-RVT        0.536       289,848    0.067       29,153
-LVT        0.909       65,360     0.150       8,297
-SLVT       0.269       4,224      0.169       1,293
+RVT        0.524       287,720    0.070       30,602
+LVT        0.858       69,592     0.140       6,901
+SLVT       0.220       3,080      0.188       1,383
 =========  ==========  =========  ==========  =========
 
-At full load every tile draws 3.08 to 3.18 mW at SS. At partial load the two
-tiles with jets draw 2.14 and 2.15 mW and the six with empty jets 0.397 mW
-each, against 0.297 mW at idle. Against release 1.2 the clock tree draws
-0.85 mW less at full load and 0.23 mW more at idle: the tiles' larger gates
-drop a level of buffers, while at the top the input unit's and the collector's
-gates, which run at idle, are larger, and their units draw 0.12 and 0.10 mW
-more there. A tile runs its core clock only while it has a
+At full load every tile draws 2.90 to 3.00 mW at SS. At partial load the two
+tiles with jets draw 2.01 and 2.02 mW and the six with empty jets 0.371 mW
+each, against 0.280 mW at idle. Against release 1.3 the clock tree draws
+1.34 mW less at full load and 0.04 mW less at idle. The tile's global-route
+stage left 26 of its clock buffers at BUFx16f where release 1.3 kept 122, and
+its recovery ended with enough hold that the routed repair did not run (run
+record Release 1.4). Full load fell by 5.2%, outside the 1% that release 1.4
+allowed it to move, and idle by 0.14 mW, so the idle share rose by 0.2 points.
+A tile runs its core clock only while it has a
 jet to work on, and its port gates only while a port request or flag is set.
 Idle power is mostly leakage and the clock that still runs: the branch of each
 tile to its root gate, its port gate and the SRAM's gates, with the delay
