@@ -1,0 +1,20 @@
+// The enable is caught by a latch that is open while the clock is low, as in the
+// kit's model of the cell, so a gated edge comes only with a rising clock edge.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
