@@ -147,17 +147,28 @@ records Power at the specified corner).
   - tile mutant 105 (slot 9 is never offered a tree result) changed no output
     in any cycle of 22,334 jets run beside the original tile
     (`scripts/trace_tile_105.sh`). The invariant that makes the offer
-    redundant spans all eleven slots and was not proved.
+    redundant spans all eleven slots and was not proved. A proof over the
+    original and the mutant tile side by side (`formal/tile_105`,
+    `make proof-tile_105`) takes tile 5's rule that a jet counts at most 11
+    constituents, holds `scan_en` low, starts from zeros and gives both
+    macros one free read data. With a timeout of 420 s every engine tried
+    ended undecided, the proof and its bad twin alike (`tools/README.rst`),
+    so neither the mutant nor the harness is settled. It is not in
+    `make proofs`.
   - top mutant 2 (slot 1's q in tile 6 is not cleared during reset) can take
     the slot's stale q into the controller's first operand register during a
     core reset in the load phase, which the earlier reason for it missed. That
     register is cleared at the next reset edge. Whether the tests unit carries
     the value to a port was not proved. Every output of the macro was equal
     at every core clock edge of the eleven bench runs
-    (`scripts/trace_top.sh`).
+    (`scripts/trace_top.sh`). The controller task of `formal/top_2` was run
+    again and still fails: the property engine reached a counterexample in
+    frame 7 after 486 s, and the run then ended in ERROR because the trace
+    could not be converted (an assertion in Yosys's witness reader).
   - top mutant 25 (an invalid slot taken as affected) adds a rebuild pass that
     ends within the merge schedule and that only the invalid slot captures.
     Every output was equal at every core clock edge of the eleven bench runs.
+    It has no proof harness yet.
 - Tile mutants 5, 21, 27, 99 and 110 and top mutant 6 are proved unobservable
   (`make proofs`), each with its bad twin caught. The proofs hold `scan_en`
   low. Tile 5 assumes the interface rule that a jet counts at most 11
