@@ -151,8 +151,9 @@ records Power at the specified corner).
     original and the mutant tile side by side (`formal/tile_105`,
     `make proof-tile_105`) takes tile 5's rule that a jet counts at most 11
     constituents, holds `scan_en` low, starts from zeros and gives both
-    macros one free read data. With a timeout of 420 s every engine tried
-    ended undecided, the proof and its bad twin alike (`tools/README.rst`),
+    macros one free read data. Every engine tried, with timeouts of 420 s
+    and 1,140 s, ended undecided, the proof and its bad twin alike
+    (`tools/README.rst`),
     so neither the mutant nor the harness is settled. It is not in
     `make proofs`.
   - top mutant 2 (slot 1's q in tile 6 is not cleared during reset) can take
