@@ -220,3 +220,33 @@ mutants caught, all           27 of 30    27 of 30    27 of 30
 mutants caught, control       17 of 20    17 of 20    17 of 20
 DRC, LVS                      pass        pass        pass
 ============================  ==========  ==========  ==========
+
+Release 1.4
+-----------
+
+Run 89 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
+5eb4a3b, with 36 clusters of spare cells in the tile. Run 90 is
+``signoff run signoff/dtf_tile.toml --release`` on the same layout at
+200277c, which holds the figures that run 89 recorded. Both passed every
+check, run 90 in 24 minutes::
+
+  PASS  drc          3 of 3 items passed, 1176 s
+  PASS  mutants      2 of 2 items passed, 1328 s
+  PASS  ir           2 of 2 items passed, 1417 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+============================  ==========  ==========  ==========
+figure                        run 75      run 89      run 90
+============================  ==========  ==========  ==========
+setup slack at SS (ps)        +11.0       +14.8       +14.8
+hold slack at FF (ps)         +7.6        +9.0        +9.0
+clock latency at SS (ps)      239.3       234.5       234.5
+port registers from the mean  6.4         6.3         6.3
+cell area (um2)               6,946.0     6,922.5     6,922.5
+power on the workload (mW)    5.62        5.40        5.40
+clock power (mW)              1.59        1.37        1.37
+mutants caught, all           27 of 30    27 of 30    27 of 30
+mutants caught, control       17 of 20    17 of 20    17 of 20
+DRC, LVS                      pass        pass        pass
+============================  ==========  ==========  ==========
