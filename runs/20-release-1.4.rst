@@ -87,6 +87,40 @@ the recovery with 8,305 SLVT cells against 6,907. An earlier build that also
 moved flip-flops left the top at +0.4 ps of setup. Neither was kept, and the
 aim of 1.8 mW was not met. Synthesis was not given the flavour.
 
+Runs 89 to 91: release
+----------------------
+
+Run 89 was ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
+5eb4a3b beside the locked limits, with ``build/`` an empty link, on 8 cores
+(120 minutes, while other runs shared the machine for the first half). It
+rebuilt both levels to the layouts of run 86, bit for bit, and signed both
+off:
+
+::
+
+    SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rainy_dtf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS flat timing: setup SS +14.82 ps, hold SS +31.37 ps, hold FF +8.95 ps
+    PASS power at SS: full load 25.73 mW in standard cells, partial 30.4% and idle 14.2% of it
+    PASS static IR drop: worst rail 0.64% of the supply for tile and top together (at most 2.5%)
+    PASS gating and thresholds: 99.8% of flip-flops gated (at least 90%), 1.1% of cells SLVT (at most 35%)
+
+Scan shift and the four-state check passed at both levels. Sign-off read
++14.8 ps of setup at SS and +9.0 ps of hold at FF in the tile, and +15.8 and
++7.5 ps at the top, whose port registers lie within 32.4 ps of their mean
+arrival (limit 35.6 ps). The top's drc took 52 minutes of its run. Commit
+200277c added the figures that run 89 recorded to runs/signoff.csv.
+
+Runs 90 and 91 were ``signoff run signoff/NAME.toml --release`` at 200277c on
+run 89's build, tile and then top:
+
+::
+
+    SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rainy_dtf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run 90 took 24 minutes and run 91 44 minutes, of which drc took 44.
+
 Figures
 -------
 
@@ -94,7 +128,7 @@ Power from ``make check-power CHECK_STAGE=final``, standard cells only. The
 SRAM macros' own power rests on their typical-only model and is not included.
 
 ======================================  ==============  ==============  ==============
-figure                                  run 81          run 87          run 86
+figure                                  run 81          run 87          runs 86, 89
 ======================================  ==============  ==============  ==============
 full load at SS                         27.15 mW        26.35 mW        25.73 mW
 partial load at SS                      30.3%           30.2%           30.4%

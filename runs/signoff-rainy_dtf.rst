@@ -251,3 +251,30 @@ The clock skew holds the groups' offsets on purpose. The worst setup path
 of runs 75 and 77 runs from the input unit's stage registers into
 ``g_feeder[1]``'s entries. Flat timing after run 75 passed at +11.04 ps, on
 a tile's own path (run record Clock structure and timer correlation).
+
+Release 1.4
+-----------
+
+Run 89 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
+5eb4a3b, with 36 clusters of spare cells in each level. Run 91 is
+``signoff run signoff/rainy_dtf.toml --release`` on the same layout at
+200277c, which holds the figures that run 89 recorded. Both passed every
+check, run 91 in 44 minutes::
+
+  PASS  ir           2 of 2 items passed, 1225 s
+  PASS  mutants      2 of 2 items passed, 2270 s
+  PASS  drc          3 of 3 items passed, 2615 s
+  SIGNOFF PASS rainy_dtf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+============================  ==========  ==========
+figure                        run 75      run 89
+============================  ==========  ==========
+setup slack at SS (ps)        +16.9       +15.8
+hold slack at FF (ps)         +10.2       +7.5
+clock latency at SS (ps)      395.6       392.3
+port registers from the mean  11.8        32.4
+cell area (um2)               5,297.3     5,366.1
+mutants caught, all           27 of 30    27 of 30
+mutants caught, control       20 of 20    20 of 20
+DRC, LVS                      pass        pass
+============================  ==========  ==========

@@ -128,4 +128,8 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 87   rainy_dtf  final         +17.0     0         +9.0       --        0      --          20-release-1.4.rst
 88   dtf_tile   final         +14.7     0         +7.4       --        0      --          20-release-1.4.rst
 88   rainy_dtf  final         +17.0     0         +8.7       --        0      --          20-release-1.4.rst
+89   dtf_tile   sign-off      +14.8     0         +9.0       --        0      6,922       20-release-1.4.rst
+89   rainy_dtf  sign-off      +15.8     0         +7.5       --        0      5,366       20-release-1.4.rst
+90   dtf_tile   release       +14.8     0         +9.0       --        0      --          signoff-dtf_tile.rst
+91   rainy_dtf  release       +15.8     0         +7.5       --        0      --          signoff-rainy_dtf.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

@@ -10,8 +10,24 @@ own logic along the south edge.
 
 ![routed macro](runs/rainy_dtf_routed.png)
 
-Release 1.3 is commit f5f3308 (tag v1.3). It changes no RTL, bench or
-limit of release 1.2 and redesigns the clock structure of both levels. The
+Release 1.4 is commit 200277c (tag v1.4). It changes no RTL, bench or limit
+of release 1.3. Each level holds 504 spare cells in 36 clusters for metal-only
+fixes (floorplan notes, Spare cells; integration notes, Metal-only fixes). The
+hand-off views state the input transition at which every input budget holds,
+320 ps at the macro and 73 ps at the tile, and the port timing tables read the
+inputs within it. After the leakage recovery, every path below the slack that
+its level keeps at sign-off takes lower threshold voltages, and the top kept its
+15 ps on the new tile's views. On a clean checkout of 5eb4a3b beside
+the locked limits, `make signoff` rebuilt both levels and signed both off (run
+89, 120 min): `dtf_tile` and `rainy_dtf` gave SIGNOFF PASS, `lock` included,
+and every check of the project's own passed. Commit 200277c adds to 5eb4a3b
+only documents and the figures that run 89 recorded. The release runs at
+200277c (`signoff run signoff/NAME.toml --release`, runs 90 and 91) gave
+SIGNOFF PASS at both levels, the recorded figures included. Idle load stays at 14.2% of full load and leakage at 2.00
+mW, above the release's aims of 13% and 1.8 mW, and full load fell 5.2%
+(run record Release 1.4).
+
+Release 1.3 (f5f3308, tag v1.3) left RTL, bench and limits of release 1.2 as they were and redesigned the clock structure of both levels. The
 tile's clock gates are sized to their registers, which takes its insertion
 delay at SS from 252.0 to 239.3 ps and its clock buffers from 555 to 431. The
 top's registers are clocked by what they talk to: those that capture from the
@@ -54,40 +70,43 @@ that involve the SRAM rest on its typical-only model and are estimates.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 75 and 76 (release) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 75 and 77 (release) |
-| core clock, tile | 712.7 ps at SS, hold at SS and FF | setup +11.0 ps at SS, hold +7.6 ps at FF (release 1.2: +12.1 and +11.4 ps) | run 75 |
-| core clock, top | 712.7 ps at SS, hold at SS and FF | setup +16.9 ps at SS, hold +10.2 ps at FF (release 1.2: +6.7 and +8.6 ps) | run 75 |
-| flat timing, top with tiles | no negative slack | setup +11.0 ps at SS, hold +33.0 ps at SS and +7.6 ps at FF | run 75 (`make checks`) |
-| clock latency at SS | -- | tile 239.3 ps (252.0 ps), top's registers 395.6 ps (428.7 ps), port registers within 11.8 ps of it | run 75 |
-| clock power, tiles and top, TT | -- | 14.02 mW (15.01 mW) on the bench's workload | run 75 |
-| tile cells | about 38,000 | 41,501 at SLOTS = 11, 9% over with RVT synthesis | run 75 |
-| top's own cells | about 22,000 | 23,571 | run 75 |
-| jet latency, 16 constituents | 520 cycles | 302 cycles | run 75 (bench `workload`) |
-| merge interval | 32 cycles | 26 cycles, from the bench's schedule and equal to every jet's field | run 75 (bench `workload`) |
-| event interval, sustained | 630 cycles | 274 cycles | run 75 (bench `workload`) |
-| idle power | at most 15% of full load | 14.0% of 27.15 mW at SS (7.3% of 31.78 mW at TT) | run 75 (`make checks`) |
-| two 8-constituent jets an event | at most 35% of full load | 30.3% at SS (24.9% at TT) | run 75 (`make checks`) |
-| leakage at idle, SS | not above release 1.1's 2.51 mW | 2.10 mW | run 75 (`make checks`) |
-| flip-flops behind clock gates | at least 90% | 99.8% | run 75 (`make checks`) |
-| SLVT cells | at most 35% | 1.4% | run 75 (`make checks`) |
-| static IR drop, tile and top | 2.5% per rail | VDD 0.60% (tile 1.00 mV + top 3.24 mV), VSS 0.63% (tile 1.00 mV + top 3.42 mV) | run 75 (`make checks`) |
-| die | at most 98,000 um2, about 2.5:1, long edge south | 492.480 x 198.288 um, 97,653 um2, 2.48:1 | run 75 |
-| tile | at most 10,050 um2, 68% at the start | 115.776 x 86.400 um, 10,003 um2, 68% | run 75 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 89 and 90 (release) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | runs 89 and 91 (release) |
+| core clock, tile | 712.7 ps at SS, hold at SS and FF | setup +14.8 ps at SS, hold +9.0 ps at FF (+11.0 and +7.6 ps) | run 89 |
+| core clock, top | 712.7 ps at SS, hold at SS and FF | setup +15.8 ps at SS, hold +7.5 ps at FF (+16.9 and +10.2 ps) | run 89 |
+| flat timing, top with tiles | no negative slack | setup +14.8 ps at SS, hold +31.4 ps at SS and +9.0 ps at FF | run 89 (`make checks`) |
+| clock latency at SS | -- | tile 234.5 ps (239.3 ps), top's registers 392.3 ps (395.6 ps), port registers within 32.4 ps of it (11.8 ps) | run 89 |
+| clock power, tiles and top, TT | -- | 12.29 mW (14.02 mW) on the bench's workload | run 89 |
+| tile cells | about 38,000 | 41,501 at SLOTS = 11, 9% over with RVT synthesis; 45,049 placed with 504 spares | run 89 |
+| top's own cells | about 22,000 | 23,571; 38,886 placed with 504 spares | run 89 |
+| jet latency, 16 constituents | 520 cycles | 302 cycles | run 89 (bench `workload`) |
+| merge interval | 32 cycles | 26 cycles, from the bench's schedule and equal to every jet's field | run 89 (bench `workload`) |
+| event interval, sustained | 630 cycles | 274 cycles | run 89 (bench `workload`) |
+| idle power | at most 15% of full load | 14.2% of 25.73 mW at SS (7.4% of 30.13 mW at TT) | run 89 (`make checks`) |
+| two 8-constituent jets an event | at most 35% of full load | 30.4% at SS (24.9% at TT) | run 89 (`make checks`) |
+| leakage at idle, SS | not above release 1.1's 2.51 mW | 2.00 mW (2.10 mW) | run 89 (`make checks`) |
+| flip-flops behind clock gates | at least 90% | 99.8% | run 89 (`make checks`) |
+| SLVT cells | at most 35% | 1.1% | run 89 (`make checks`) |
+| static IR drop, tile and top | 2.5% per rail | VDD 0.59% (tile 1.01 mV + top 3.11 mV), VSS 0.64% (tile 1.19 mV + top 3.29 mV) | run 89 (`make checks`) |
+| die | at most 98,000 um2, about 2.5:1, long edge south | 492.480 x 198.288 um, 97,653 um2, 2.48:1 | run 89 |
+| tile | at most 10,050 um2, 68% at the start | 115.776 x 86.400 um, 10,003 um2, 68% | run 89 |
 | top's strip | 62% at the start | 14.04 um at 62% | run 75 |
 | channels between tiles | at most 10 um | 8.64 and 9.72 um | run 75 |
 | pins | south edge, inputs west of outputs, recorded order | as recorded in `doc/pin_order.rst` | `make check-floorplan` in the CI run of 08a7cfb |
-| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 75 |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 85%, top 90% and 100%; six more survivors proved unobservable | run 75; `make proofs` (run 54, and the CI run of 08a7cfb) |
+| coverage, lines and branches | 90% each | tile 99.7% and 98.5%, top 99.8% and 98.9% | run 89 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 90% and 85%, top 90% and 100%; six more survivors proved unobservable | run 89; `make proofs` (run 54, and the CI run of 08a7cfb) |
+| spare cells | -- | 504 a level in 36 clusters, RVT, none used | run 89 |
+| input transition of the hand-off views | -- | 320 ps at the macro, 73 ps at the tile | run 86 (`make input-limits`) |
 
-Runs 75 to 77 are of release 1.3's sources: run 75 ran at 08a7cfb, runs 76
-and 77 at f5f3308. Figures in brackets are release 1.2's (run 55).
+Runs 89 to 91 are of release 1.4's sources: run 89 ran at 5eb4a3b, runs 90
+and 91 at 200277c. Figures in brackets are release 1.3's (run 75). The strip
+and the channels come from the floorplan, which release 1.4 did not change.
 
 Full, partial and idle load are defined in the specification (Power): one
 event every 630 cycles of eight 16-constituent jets, of two 8-constituent jets
 and six empty ones, and of none. `doc/power.rst` breaks each down by unit, by
-kind and by threshold voltage. Standard-cell leakage at SS is 2.10 mW at
-idle (run 75), against 2.51 mW in release 1.1 and 8.08 mW in release 1.0 (run
+kind and by threshold voltage. Standard-cell leakage at SS is 2.00 mW at
+idle (run 89), against 2.51 mW in release 1.1 and 8.08 mW in release 1.0 (run
 records Power at the specified corner).
 
 ## Open items and known weaknesses
@@ -110,9 +129,18 @@ records Power at the specified corner).
   either direction, since each timer names as the budgets' reference another
   of the registers that lie equally near the mean clock arrival, whose late
   and early arrivals differ by up to 1.2 ps (run 78). The inputs keep over
-  25 ps at sign-off. The top's worst path at sign-off, from
-  the input unit into a feeder, reads +16.9 ps (run 75), and the flow's final
-  report +17.0 ps.
+  25 ps at sign-off. After the recovery a speed-up moves cells on paths below
+  the kept slack to lower threshold voltages. On the release layouts it moved
+  three cells of the top, which reads +15.8 ps at sign-off (run 89) and +16.0
+  ps in the flow's final report (run 86).
+- Idle load is 14.2% of full load at SS and leakage 2.00 mW, against the
+  aims of 13% and 1.8 mW. A last recovery step to the kit's SRAM threshold
+  voltage raised leakage to 2.20 mW, since the layouts it changed needed more
+  SLVT cells (run 88), and was not kept. Synthesis does not use that flavour.
+  Full load at SS fell from 27.15 to 25.73 mW, outside the 1% the release
+  allowed, because the tile's clock buffers came out smaller (run 86).
+- The top's port registers lie within 32.4 ps of their mean clock arrival at
+  sign-off, against a limit of 35.6 ps (run 89).
 - The aims of fewer stages, less spread and less clock power at the top's
   own registers were not met. They still take ten to thirteen stages, their
   spread is 85.8 ps against 17.2 ps, which holds the lead, the top's clock
@@ -140,8 +168,7 @@ records Power at the specified corner).
   top 6 can't be judged with the tiles as black boxes, so the SymbiYosys
   proofs stand. Its counterexample for tile 105 needs a `jet_count` of 12 or
   more, which the interface does not allow, and a replay with the count held
-  at 11 shows no difference; the bench is locked in this work. Tile 5's bad
-  twin changes an output of its proof's harness only, not of the tile.
+  at 11 shows no difference; the bench is locked in this work.
 - Three mutants that sign-off's check reports as survivors have neither a
   killing test nor a proof, only a trace (run record Release 1.2):
   - tile mutant 105 (slot 9 is never offered a tree result) changed no output
