@@ -1,4 +1,4 @@
-// Pending and active copies of the configuration registers of one tile.
+// Pending, latest and active copies of the configuration registers of one tile.
 module dtf_tile_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,11 +25,9 @@ module dtf_tile_config (
   localparam int OFFSET [8] = '{0, 20, 40, 60, 80, 97, 114, 122};
 
   logic [135:0] pending;
+  logic [135:0] latest;                      // last whole broadcast
   logic [135:0] active;
-  logic         complete;
-  logic         take;
-
-  assign take = activate & complete;
+  logic         finished;                    // pending became whole at the last edge
 
   // PENDING COPY
   for (genvar register = 0; register < 8; register++) begin : pending_registers
@@ -51,30 +49,52 @@ module dtf_tile_config (
     assign pending[OFFSET[register] +: WIDTH[register]] = value;
   end
 
-  // a broadcast is complete from its marked last word until the next word arrives
+  // BROADCAST END
   logic control_clk;
 
   dtf_clock_gate control_gate (
     .clk        (clk),
-    .enable     (~rst_n | cfg_valid),
+    .enable     (~rst_n | cfg_valid | finished),
     .test_enable(test_enable),
     .gated_clk  (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      complete <= 1'b0;
+      finished <= 1'b0;
     end else begin
-      complete <= cfg_last;
+      finished <= cfg_valid & cfg_last;
+    end
+  end
+
+  // LATEST WHOLE COPY
+  // The next broadcast can start overwriting the pending copy before a load has taken it, so
+  // every whole broadcast is kept here one cycle after its marked last word.
+  logic latest_clk;
+
+  dtf_clock_gate latest_gate (
+    .clk        (clk),
+    .enable     (~rst_n | finished),
+    .test_enable(test_enable),
+    .gated_clk  (latest_clk)
+  );
+
+  always_ff @(posedge latest_clk) begin
+    if (!rst_n) begin
+      latest <= DEFAULTS;
+    end else begin
+      latest <= pending;
     end
   end
 
   // ACTIVE COPY
+  // A load in the cycle after a last word takes the pending copy, which the latest copy
+  // only holds from the next edge.
   logic active_clk;
 
   dtf_clock_gate active_gate (
     .clk        (clk),
-    .enable     (~rst_n | take),
+    .enable     (~rst_n | activate),
     .test_enable(test_enable),
     .gated_clk  (active_clk)
   );
@@ -82,8 +102,10 @@ module dtf_tile_config (
   always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       active <= DEFAULTS;
-    end else begin
+    end else if (finished) begin
       active <= pending;
+    end else begin
+      active <= latest;
     end
   end
 
