@@ -98,7 +98,8 @@ build/$(TILE)/final.key: build/$(TILE)/recover.odb FORCE
 build/$(TILE)/final_spef.key: build/$(TILE)/final.odb FORCE
 	@$(STAMP) $@ build/$(TILE)/final.def flow/extract.tcl flow/$(TILE)_settings.tcl
 build/$(TILE)/final_report.key: build/$(TILE)/final.odb build/$(TILE)/final.spef FORCE
-	@$(STAMP) $@ $< build/$(TILE)/final.spef flow/final_report.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON)
+	@$(STAMP) $@ $< build/$(TILE)/final.spef flow/final_report.tcl $(REPORTS) flow/$(TILE)_settings.tcl $(TILE_SDC) $(FLOW_COMMON) \
+	  $(wildcard signoff/pending)
 build/$(TILE)/gds.key: build/$(TILE)/final.def FORCE
 	@$(STAMP) $@ $< flow/gds.py $(CELL_LAYOUTS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
 build/$(TILE)/views.key: build/$(TILE)/final.odb build/$(TILE)/final.spef FORCE
@@ -136,7 +137,8 @@ build/$(TOP)/final.key: build/$(TOP)/recover.odb $(TILE_VIEWS) FORCE
 build/$(TOP)/final_spef.key: build/$(TOP)/final.odb build/$(TILE)/$(TILE).lef FORCE
 	@$(STAMP) $@ build/$(TOP)/final.def build/$(TILE)/$(TILE).lef flow/extract.tcl flow/$(TOP)_settings.tcl
 build/$(TOP)/final_report.key: build/$(TOP)/final.odb build/$(TOP)/final.spef $(TILE_VIEWS) FORCE
-	@$(STAMP) $@ $< build/$(TOP)/final.spef $(TILE_VIEWS) flow/final_report.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON)
+	@$(STAMP) $@ $< build/$(TOP)/final.spef $(TILE_VIEWS) flow/final_report.tcl $(REPORTS) flow/$(TOP)_settings.tcl $(TOP_SDC) $(FLOW_COMMON) \
+	  $(wildcard signoff/pending)
 # The top's GDS takes the tile's whole, so the tile's layout is part of its key.
 build/$(TOP)/gds.key: build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef FORCE
 	@$(STAMP) $@ build/$(TOP)/final.def build/$(TILE)/final.gds build/$(TILE)/$(TILE).lef flow/gds.py \
