@@ -12,8 +12,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # RESETS
-# Both resets are asserted asynchronously and released through their own synchronizer, so
-# they are bounded like the crossing and have no hold check.
+# Both reset ports can change at any time. Each passes a synchronizer of its own domain, on
+# its fall as on its rise, before it reaches any synchronous reset, so it is bounded like the
+# crossing and has no hold check.
 set_max_delay 712.7 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $ring_port_delay -ignore_clock_latency -from [get_ports ring_rst_n]
