@@ -244,7 +244,8 @@ running and out of reset by then. At power-up we use this order:
    least 4 cycles of ``clk`` and ``ring_rst_n`` for at least 4 cycles of
    ``ring_clk``.
 #. Release ``ring_rst_n``. The ring ignores ``ring_shift`` and
-   ``ring_update`` for two cycles of ``ring_clk`` and acts from the third.
+   ``ring_update`` for up to three cycles of ``ring_clk`` and acts from the
+   fourth.
 #. Release ``rst_n``. Events whose ``in_first`` arrives within 32 cycles are
    refused with ``out_drop``. From 256 cycles on, events are accepted under the
    usual rule, with the ring's defaults as configuration.
@@ -397,7 +398,9 @@ Known weaknesses
   and +6.7 ps at the top (runs 46 and 55), whose latest paths run from the feeders
   into the tiles' write ports.
 - The input unit's refusal flag has no reset, so an event in the first cycle
-  after ``rst_n`` rises still raises ``out_drop``.
+  after ``rst_n`` rises raises ``out_drop``, but only where its synchronizer
+  takes the rise at the first edge. Taken an edge later, the event is dropped
+  without ``out_drop``.
 - Verilator 5.046 runs the kit's flip-flop models out of order where a
   flip-flop drives a clock gate's enable, so a gate-level run of the tile
   stalls in it. The design is not at fault (tools notes).

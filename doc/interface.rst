@@ -57,7 +57,8 @@ eight jets, jet 0 first. An empty jet is a single beat with ``in_keep`` 00 and
 
 There is no ready signal. An event is accepted or refused at its ``in_first``
 beat, as the specification's event framing states, and a refused event raises
-``out_drop`` for one cycle, one to four cycles after its ``in_first`` beat.
+``out_drop`` for one cycle, one to four cycles after its ``in_first`` beat,
+unless the third ``clk`` edge of a core reset comes first.
 
 Results
 -------
@@ -77,8 +78,8 @@ Configuration registers
 -----------------------
 
 The ring holds eight registers of 20 bits. Register r occupies bits 20r+19 to
-20r of the ring. Bits above a register's width are stored in the ring and
-ignored by the tiles.
+20r of the ring. Bits above a register's width are stored in the ring, reset
+to 0, and ignored by the tiles.
 
 ====  ===================  =====  =========  ===================================
 addr  register             width  default    meaning
@@ -107,8 +108,9 @@ On each rising edge of ``ring_clk``:
 
 ``ring_out`` is bit 0 of the shift register, so the ring passes its old value
 on to the next block while a new one is shifted in. A commit is copied into
-the core domain and reaches the tiles within 8 ring cycles plus 24 core cycles,
-unless the ring is reset meanwhile.
+the core domain, and a commit, or a later one that replaces it, reaches the
+tiles within 8 ring cycles plus 24 core cycles, unless the ring is reset
+meanwhile.
 
 Outcomes where requests meet
 ----------------------------
@@ -121,13 +123,16 @@ SRAM buffer reuse                          A feeder writes a buffer only after
                                            tile reads a buffer only after it
                                            was handed over, so a read and a
                                            write never meet on one address.
+                                           A returned buffer may be written
+                                           from the cycle in which
+                                           ``jet_done`` is high.
 configuration update and jets in flight    Each jet uses one whole
                                            configuration: the last whose
                                            broadcast ended before its tile
                                            started loading it. Once a tile
                                            uses a new configuration, its later
                                            jets never use an older one.
-commit during a copy                       The later commit is copied once the
+commit during a copy                       The last commit is copied once the
                                            running copy ends.
 results of several tiles ready at once     Results leave in jet order, so a
                                            later tile waits for the earlier
@@ -144,7 +149,9 @@ more than SLOTS (11) constituents in a     The 11 hardest are kept, ties in
 jet                                        arrival order, and the result is
                                            flagged truncated.
 core reset alone                           Every beat while ``rst_n`` is low is
-                                           dropped, with no ``out_drop``. After it,
+                                           dropped, with no ``out_drop``, and a
+                                           beat in the first cycle after it
+                                           rises may be too. After it,
                                            events are refused, with
                                            ``out_drop``, until the
                                            configuration has been copied; see
@@ -172,7 +179,9 @@ port                dir   width  meaning
 ``scan_out``        out   2      scan chain outputs
 ``wr_en``           in    1      SRAM write
 ``wr_addr``         in    6      SRAM word, buffer b in words 16b to 16b+15
-``wr_data``         in    35     stored constituent (pt, eta, phi, charged)
+``wr_data``         in    35     stored constituent: pt, eta and phi in bits
+                                 33:0 as in the lane word, the charged flag
+                                 in bit 34
 ``jet_valid``       in    1      a jet is handed over (one cycle)
 ``jet_buffer``      in    2      its SRAM buffer
 ``jet_count``       in    5      its constituent count, 0 to SLOTS
@@ -190,8 +199,9 @@ port                dir   width  meaning
 
 A result moves in a cycle with both ``res_valid`` and ``res_ack`` high.
 ``res_ack`` is a single-cycle pulse, and ``res_valid`` stays high for one more
-cycle after it, so the top acknowledges each result once and waits two cycles
-before it takes the next one from the same tile. The top hands over a jet only
+cycle after it. ``res_data`` holds the word while ``res_valid`` is high. The
+top acknowledges each result once, and the next ``res_ack`` to the same tile
+comes two or more cycles after the last one. The top hands over a jet only
 after all its words are written, and never holds more than four jets of one
 tile unreturned. Buffers are handed over in the order 0, 1, 2, 3, 0, and so on,
 and returned in the same order. After its ``rst_n`` rises, a tile ignores its

@@ -23,7 +23,7 @@ Data flow
   tile k. An empty jet is one beat with ``in_keep`` 00 and ``in_last``.
 - A feeder slice beside each tile captures its jet, ranks the constituents by
   pT as they arrive, and writes them in rank order into the tile's SRAM, one
-  word a cycle.
+  word a cycle, starting again from the hardest after every beat of the jet.
 - The tile loads the jet from its SRAM into its processing elements (PEs), one
   constituent slot each, finds every slot's nearest neighbour, merges the
   closest pair repeatedly until two subjets remain, and runs the tests.
@@ -246,6 +246,8 @@ slots loaded    merges           merge_interval
 0 to 2          none             0
 3               1                1, the first interval only
 4 to 11         n - 2            26
+12 to 16        n - 2            26, or 27 with 16 slots loaded (SLOTS above
+                                 11)
 ==============  ===============  ============================================
 
 The first interval of every jet is 1 cycle, because the pair selection starts
@@ -290,24 +292,33 @@ configuration registers occupy it in order, 20 bits each, register 0 at bits
 is copied into the core domain by a four-phase request and acknowledge, and
 the top broadcasts the eight registers to every tile, the last word marked.
 
-Each tile keeps a pending and an active copy. The pending copy is complete
-once the marked last word has arrived, and incomplete from the first word of a
-broadcast until then. A tile moves a complete pending copy to its active copy
-when it starts loading a jet, so every jet is judged against one whole
-configuration: the last one whose broadcast ended before the tile started
-loading that jet.
+Each tile keeps three copies of the eight registers:
 
-A commit that arrives while a copy is in progress is kept in the ring domain
-and copied when the running handshake has ended, so no commit is lost.
+- the pending copy takes each word of a broadcast as it arrives;
+- the latest copy takes the whole pending copy in the cycle after the marked
+  last word, so it holds the last whole broadcast while the next one fills the
+  pending copy;
+- the active copy, which the tests read, takes the latest copy when the tile
+  starts loading a jet, or the pending copy if the load starts in the cycle
+  after the marked last word.
+
+Every jet is therefore judged against one whole configuration: the last one
+whose broadcast ended before the tile started loading that jet. A reset sets
+the latest and the active copy to the defaults.
+
+A commit that arrives while a copy is in progress is kept in the ring domain.
+Of several commits during one copy, the last is copied once the running
+handshake has ended.
 
 Resets
 ------
 
 Both resets are active low and pass a two-stage synchronizer of their own
-domain, so each takes effect and ends on clock edges. Every flip-flop has a
-synchronous reset or none, and datapath registers have none. ``rst_n`` must
-stay low for at least 4 cycles of ``clk``, and ``ring_rst_n`` for at least 4
-cycles of ``ring_clk``.
+domain, so each takes effect and ends on clock edges. A reset that changes
+close to a clock edge can be taken an edge later, so each count of cycles
+below may be one more. Every flip-flop has a synchronous reset or none, and
+datapath registers have none. ``rst_n`` must stay low for at least 4 cycles of
+``clk``, and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``.
 
 - Core reset (``rst_n``) alone clears the input unit, the feeders, the tiles
   and the collector. The core registers are cleared at the third rising edge
@@ -328,7 +339,8 @@ cycles of ``ring_clk``.
   first two ``ring_clk`` cycles after ``ring_rst_n`` rises and act from the
   third. The core keeps its copy, and the tiles go on with theirs.
 - A core copy whose request falls right after capture (a ring reset during the
-  handshake) is discarded.
+  handshake) is discarded. A fresh copy that a ring reset abandons is asked
+  for again, and then carries the ring's defaults.
 
 Timing targets
 --------------

@@ -205,7 +205,9 @@ records Power at the specified corner).
   which the RTL leaves undefined, as 0. Sign-off's mutant figures count none
   of these proofs.
 - The input unit's refusal flag has no reset, so that an event in the first
-  cycle after `rst_n` rises still raises `out_drop`. The four-state run shows
+  cycle after `rst_n` rises raises `out_drop`, but only where its synchronizer
+  takes the rise at the first edge. Taken an edge later, the event is dropped
+  without `out_drop`. The four-state run shows
   no unknown control output after reset.
 - Verilator 5.046 runs the kit's flip-flop models out of order where a
   flip-flop drives a clock gate's enable, so a gate-level tile stalls there.
