@@ -297,24 +297,20 @@ module rainy_dtf_smoke_tb;
   end
 
   // CONFIGURATION READY
-  // Events are taken only after every tile has completed the copy that follows its reset.
-  logic [7:0] tile_complete;
+  // Events are taken only after every tile has completed the copy that follows its reset. A copy
+  // counts as complete once its marked last word is at the tile's port, which is up to two
+  // cycles before the tile has registered it.
   logic [7:0] complete_seen;
   bit         ready_before;
   longint     all_complete_cycle;
   longint     ready_lag_min;
   longint     ready_lag_max;
 
-  assign tile_complete = {dut.u_tile_7.config_registers.complete, dut.u_tile_6.config_registers.complete,
-                          dut.u_tile_5.config_registers.complete, dut.u_tile_4.config_registers.complete,
-                          dut.u_tile_3.config_registers.complete, dut.u_tile_2.config_registers.complete,
-                          dut.u_tile_1.config_registers.complete, dut.u_tile_0.config_registers.complete};
-
   always @(negedge clk) begin
     for (int k = 0; k < 8; k++)
       if (dut.tile_rst_n[k] !== 1'b1)
         complete_seen[k] = 1'b0;
-      else if (tile_complete[k] === 1'b1 && !complete_seen[k]) begin
+      else if (dut.cfg_valid[k / 2] === 1'b1 && dut.cfg_last[k / 2] === 1'b1 && !complete_seen[k]) begin
         complete_seen[k] = 1'b1;
         if (complete_seen === 8'hFF)
           all_complete_cycle = cycle;
