@@ -23,6 +23,9 @@ module dtf_tile_tb #(
   localparam logic [3:0] EXPECTED = 4'd4;
   localparam logic [3:0] QUIESCE = 4'd5;
   localparam logic [3:0] WAIT = 4'd6;
+  localparam logic [3:0] RESET = 4'd7;
+  localparam logic [3:0] BROADCAST = 4'd8;
+  localparam logic [3:0] LATER = 4'd9;
   localparam logic [3:0] END = 4'd15;
 
   // merge_interval is measured by the tile and checked apart
@@ -75,6 +78,24 @@ module dtf_tile_tb #(
   int          full_jets;
   bit          reset_done;
 
+  // BROADCAST RACES
+  // A jet may carry a second expected word, for a later broadcast that can end before its load.
+  // The load starts after the hand-over and after the jet ahead has run its merges, and before
+  // the buffer is returned, so the two words are told apart outside that span.
+  logic [63:0] later_words [$];
+  int          later_numbers [$];       // broadcast number, -1 for none
+  longint      handover_at [int];
+  longint      earliest_load [int];
+  longint      done_at [int];
+  longint      broadcast_end [int];     // cycle of each broadcast's marked last word
+  int          broadcasts_issued;
+  bit          broadcast_busy;
+  int          older_only;
+  int          later_only;
+  int          either_config;
+  longint      last_earliest;
+  int          last_merges;
+
   initial begin
     cycle = 0;
     last_progress = 0;
@@ -91,6 +112,13 @@ module dtf_tile_tb #(
     longest_full_latency = 0;
     full_jets = 0;
     reset_done = 1'b0;
+    broadcasts_issued = 0;
+    broadcast_busy = 1'b0;
+    older_only = 0;
+    later_only = 0;
+    either_config = 0;
+    last_earliest = 0;
+    last_merges = 0;
   end
 
   always @(posedge clk) begin
@@ -104,6 +132,7 @@ module dtf_tile_tb #(
         $display("FAIL cycle %0d: jet_done without a jet handed over", cycle);
         failed++;
       end
+      done_at[returned] = cycle;
       returned++;
       outstanding--;
       last_progress = cycle;
@@ -236,6 +265,12 @@ module dtf_tile_tb #(
 
   task automatic check_result(input logic [63:0] word);
     logic [63:0] expected;
+    logic [63:0] later;
+    int          number;
+    int          jet;
+    longint      ended;
+    longint      returned_at;
+    string       race;
     int          count;
     int          interval;
     int          measured;
@@ -255,6 +290,8 @@ module dtf_tile_tb #(
       return;
     end
     expected = expected_words.pop_front();
+    later = later_words.pop_front();
+    number = later_numbers.pop_front();
     count = expected_counts.pop_front();
     measured = measured_longest.pop_front();
     merges = measured_merges.pop_front();
@@ -262,7 +299,28 @@ module dtf_tile_tb #(
     stray_cycles = measured_stray_cycles.pop_front();
     scheduled = scheduled_interval(count);
     interval = int'(word[59:54]);
+    jet = received;
     received++;
+
+    // older or later broadcast
+    race = "";
+    if (number >= 0) begin
+      ended = broadcast_end.exists(number) ? broadcast_end[number] : -1;
+      returned_at = done_at.exists(jet) ? done_at[jet] : cycle;
+      race = $sformatf(" (broadcast %0d ended in cycle %0d, hand-over %0d, load from cycle %0d, buffer returned %0d)",
+                       number, ended, handover_at[jet], earliest_load[jet], returned_at);
+      if (ended >= 0 && ended < earliest_load[jet]) begin
+        expected = later;
+        later_only++;
+      end else if (ended < 0 || ended >= returned_at) begin
+        older_only++;
+      end else begin
+        either_config++;
+        if ((word & COMPARE_MASK) === (later & COMPARE_MASK)) begin
+          expected = later;
+        end
+      end
+    end
     last_progress = cycle;
 
     if (interval > longest_interval) begin
@@ -276,7 +334,7 @@ module dtf_tile_tb #(
     end
 
     if ((word & COMPARE_MASK) !== (expected & COMPARE_MASK)) begin
-      $display("FAIL jet %0d (%0d constituents): result %h, expected %h", received - 1, count, word, expected);
+      $display("FAIL jet %0d (%0d constituents): result %h, expected %h%s", received - 1, count, word, expected, race);
       failed++;
     end else if (interval > INTERVAL_LIMIT) begin
       $display("FAIL jet %0d: merge interval %0d", received - 1, interval);
@@ -327,7 +385,7 @@ module dtf_tile_tb #(
   int          next_buffer;
 
   task automatic quiesce();
-    while (expected_words.size() != 0 || outstanding != 0) begin
+    while (expected_words.size() != 0 || outstanding != 0 || broadcast_busy) begin
       @(negedge clk);
     end
   endtask
@@ -354,6 +412,16 @@ module dtf_tile_tb #(
     if (records[position][67:64] != EXPECTED) begin
       $fatal(1, "record %0d is no expected word", position);
     end
+    if (records[position + 1][67:64] == LATER) begin
+      if (records[position + 2][67:64] != EXPECTED) begin
+        $fatal(1, "record %0d is no expected word", position + 2);
+      end
+      later_numbers.push_back(int'(records[position + 1][15:0]));
+      later_words.push_back(records[position + 2][63:0]);
+    end else begin
+      later_numbers.push_back(-1);
+      later_words.push_back('0);
+    end
 
     while (outstanding >= 4) begin
       @(negedge clk);
@@ -365,7 +433,7 @@ module dtf_tile_tb #(
       wr_data <= words[index];
       @(negedge clk);
       wr_en <= 1'b0;
-      if ($urandom % 8 == 0) begin
+      if (!header[8] && $urandom % 8 == 0) begin
         @(negedge clk);
       end
     end
@@ -376,12 +444,19 @@ module dtf_tile_tb #(
     jet_flags <= header[6:5];
     expected_words.push_back(records[position][63:0]);
     expected_counts.push_back(count);
+    handover_at[handed] = cycle;
+    last_earliest = last_earliest + longint'(last_merges * MERGE_CYCLES);
+    if (cycle > last_earliest) begin
+      last_earliest = cycle;
+    end
+    earliest_load[handed] = last_earliest;
+    last_merges = count > 2 ? count - 2 : 0;
     last_progress = cycle;
     if (header[7] && count == SLOTS) begin
       idle_handover = cycle;
       idle_jet = 1'b1;
     end
-    position++;
+    position += later_numbers[$] >= 0 ? 3 : 1;
     outstanding++;
     handed++;
     next_buffer = (next_buffer + 1) % 4;
@@ -389,17 +464,66 @@ module dtf_tile_tb #(
     jet_valid <= 1'b0;
   endtask
 
-  task automatic send_config(input logic [67:0] record);
-    if (!record[24]) begin
-      quiesce();
-    end
+  task automatic drive_config(input logic [67:0] record, input int number);
     cfg_valid <= 1'b1;
     cfg_addr <= record[22:20];
     cfg_data <= record[19:0];
     cfg_last <= record[23];
+    if (record[23]) begin
+      broadcast_end[number] = cycle;
+    end
     @(negedge clk);
     cfg_valid <= 1'b0;
     cfg_last <= 1'b0;
+  endtask
+
+  task automatic send_config(input logic [67:0] record);
+    if (!record[24]) begin
+      quiesce();
+    end
+    if (broadcast_busy) begin
+      $fatal(1, "record %0d sends a word during a broadcast", position - 1);
+    end
+    drive_config(record, broadcasts_issued);
+    if (record[23]) begin
+      broadcasts_issued++;
+    end
+  endtask
+
+  // The broadcast runs beside the records that follow it.
+  task automatic send_broadcast(input logic [67:0] header);
+    logic [67:0] words [8];
+    int          number;
+    for (int index = 0; index < 8; index++) begin
+      if (records[position][67:64] != CONFIG_WORD || records[position][23] != (index == 7)) begin
+        $fatal(1, "record %0d is no word %0d of a broadcast", position, index);
+      end
+      words[index] = records[position];
+      position++;
+    end
+    number = broadcasts_issued;
+    broadcasts_issued++;
+    broadcast_busy = 1'b1;
+    fork
+      begin
+        repeat (int'(header[15:0])) @(negedge clk);
+        foreach (words[index]) begin
+          drive_config(words[index], number);
+        end
+        broadcast_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic reset_tile(input int cycles);
+    quiesce();
+    reset_done = 1'b0;
+    rst_n <= 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (6) @(negedge clk);
+    reset_done = 1'b1;
+    next_buffer = 0;
   endtask
 
   initial begin
@@ -453,6 +577,8 @@ module dtf_tile_tb #(
           repeat (int'(record[15:0])) @(negedge clk);
         end
         WAIT: repeat (int'(record[15:0])) @(negedge clk);
+        RESET: reset_tile(int'(record[15:0]));
+        BROADCAST: send_broadcast(record);
         default: $fatal(1, "record %0d has an unknown type", position - 1);
       endcase
       if (position >= RECORDS) begin
@@ -477,6 +603,14 @@ module dtf_tile_tb #(
     if (shortest_full_latency != 0) begin
       $display("%s: %0d-constituent jet into an idle tile, jet_valid to res_valid %0d to %0d cycles",
                vectors, SLOTS, shortest_full_latency, longest_full_latency);
+    end
+    if (older_only + either_config + later_only > 0) begin
+      $display("%s: broadcast races judged with the older configuration %0d times, the later %0d, either %0d",
+               vectors, older_only, later_only, either_config);
+      if (older_only == 0 || later_only == 0 || either_config == 0) begin
+        $display("FAIL the broadcasts do not reach both sides of a load");
+        failed++;
+      end
     end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin

@@ -18,6 +18,9 @@ CONSTITUENT = 3
 EXPECTED = 4
 QUIESCE = 5
 WAIT = 6
+RESET = 7
+BROADCAST = 8
+LATER = 9
 END = 15
 
 # CONFIGURATIONS
@@ -53,6 +56,12 @@ NEW_CONFIG = model.Config.from_fields(
     prong_mask=0xFF,
     subjet_pt_min=0,
 )
+
+# verdicts that tell the broadcasts of a race apart: no flag, subjets only, both flags
+NO_SUBJETS = model.Config.from_fields(subjet_pt_min=0x3FFF)
+ANY_PRONGS = model.Config.from_fields(prong_mask=0xFF)
+NO_PAIR = model.Config.from_fields(prong_mask=0xFF, pair_mass_min=0xFFFFF, pair_mass_max=0)
+NO_PAIR_DEFAULT_PRONGS = model.Config.from_fields(pair_mass_min=0xFFFFF, pair_mass_max=0)
 
 
 def random_config(rng):
@@ -136,6 +145,7 @@ class Vectors:
     def __init__(self):
         self.records = []
         self.jets = 0
+        self.broadcasts = 0
 
     def add(self, kind, payload):
         self.records.append((kind << 64) | payload)
@@ -148,19 +158,38 @@ class Vectors:
                 CONFIG_WORD,
                 config.registers[address] | (address << 20) | (int(flag_last) << 23) | (int(immediate) << 24),
             )
+        if last:
+            self.broadcasts += 1
+
+    # A whole broadcast sent back to back from the given number of cycles on, beside the
+    # records that follow. Its number counts every broadcast of the file, from 0.
+    def broadcast(self, config, delay):
+        self.add(BROADCAST, delay)
+        for address in range(8):
+            self.add(CONFIG_WORD, config.registers[address] | (address << 20) | (int(address == 7) << 23) | (1 << 24))
+        self.broadcasts += 1
+        return self.broadcasts - 1
 
     # The tile is handed what the feeder keeps: the SLOTS hardest constituents, with the
-    # truncated flag set when more arrived.
-    def jet(self, constituents, config, flags=0, quiesce=False):
+    # truncated flag set when more arrived. A later broadcast, given by its number, may end
+    # before the load, and the jet is then judged against it.
+    def jet(self, constituents, config, flags=0, quiesce=False, dense=False, later=None):
         stored, truncated = model.rank(constituents)
         flags |= int(truncated)
         slots, _ = model.cluster(model.load(stored))
         result = model.judge(slots, config, bool(flags & 1), bool(flags & 2)).word
-        self.add(JET, len(stored) | (flags << 5) | (int(quiesce) << 7))
+        self.add(JET, len(stored) | (flags << 5) | (int(quiesce) << 7) | (int(dense) << 8))
         for constituent in stored:
             self.add(CONSTITUENT, word(constituent))
         self.add(EXPECTED, result)
+        if later is not None:
+            number, later_config = later
+            self.add(LATER, number)
+            self.add(EXPECTED, model.judge(slots, later_config, bool(flags & 1), bool(flags & 2)).word)
         self.jets += 1
+
+    def reset(self, cycles):
+        self.add(RESET, cycles)
 
     def quiesce(self, cycles=0):
         self.add(QUIESCE, cycles)
@@ -283,6 +312,66 @@ def config_vectors(rng):
     return vectors
 
 
+def verdict(constituents, config):
+    judgement = model.evaluate_jet([model.pack_constituent(c.pt, c.eta, c.phi, 3 if c.charged else 0) for c in constituents], config)
+    return judgement.subjets_pass, judgement.candidate
+
+
+# A close group with one charged constituent and a charged one far away give two one-prong subjets.
+def two_prong_jet(rng, count):
+    eta = rng.randrange(-200, 200)
+    phi = rng.randrange(-400, 400)
+    group = [model.Constituent(rng.randrange(200, 2000), eta + rng.randrange(-3, 4), phi + rng.randrange(-3, 4), index == 0)
+             for index in range(count - 1)]
+    far = model.Constituent(rng.randrange(200, 2000), eta + rng.choice([-1, 1]) * rng.randrange(60, 120),
+                            model.wrap(phi + rng.randrange(60, 120)), True)
+    return group + [far]
+
+
+def chosen_jet(rng, maker, count, wanted):
+    for _ in range(1000):
+        constituents = maker(rng, count)
+        if all(verdict(constituents, config) == flags for config, flags in wanted):
+            return constituents
+    raise RuntimeError("no jet of %d constituents gives the verdicts asked for" % count)
+
+
+# A broadcast starts while a jet waits behind a full one, at every offset from well before
+# the waiting jet's load to well after it.
+def late_broadcast_vectors(rng, first, last):
+    vectors = Vectors()
+    wanted = [(NO_SUBJETS, (False, False)), (ANY_PRONGS, (True, True)), (NO_PAIR, (True, False))]
+    full = chosen_jet(rng, collimated_jet, model.SLOTS, wanted)
+    waiting = chosen_jet(rng, two_prong_jet, 4, wanted)
+    for delay in range(first, last + 1):
+        vectors.reset(10)
+        vectors.config(NO_SUBJETS)
+        vectors.jet(full, NO_SUBJETS, dense=True, later=(vectors.broadcasts, ANY_PRONGS))
+        vectors.wait(5)
+        vectors.config(ANY_PRONGS, immediate=True)
+        number = vectors.broadcast(NO_PAIR, delay)
+        vectors.jet(waiting, ANY_PRONGS, dense=True, later=(number, NO_PAIR))
+        vectors.quiesce()
+    return vectors
+
+
+# The first load after a reset, with a broadcast that starts before its hand-over or just after.
+def reset_broadcast_vectors(rng, first, last):
+    vectors = Vectors()
+    wanted = [(model.Config(), (True, True)), (NO_SUBJETS, (False, False)), (NO_PAIR_DEFAULT_PRONGS, (True, False))]
+    jets = [chosen_jet(rng, two_prong_jet, count, wanted) for count in (3, 4, 5)]
+    for constituents in jets:
+        wait = 16 - len(constituents)
+        for delay in range(first, last + 1):
+            vectors.reset(4 + delay % 9)
+            vectors.config(NO_SUBJETS)
+            number = vectors.broadcast(NO_PAIR_DEFAULT_PRONGS, wait + len(constituents) + delay)
+            vectors.wait(wait)
+            vectors.jet(constituents, NO_SUBJETS, dense=True, later=(number, NO_PAIR_DEFAULT_PRONGS))
+            vectors.quiesce()
+    return vectors
+
+
 def random_vectors(rng, jets):
     vectors = Vectors()
     config = WINDOW_CONFIG
@@ -297,6 +386,11 @@ def random_vectors(rng, jets):
         if rng.random() < 0.02:
             vectors.quiesce(rng.randrange(40))
     return vectors
+
+
+# offsets of the later broadcast from the start of the waiting jet's writes, around its load
+LATE_FIRST = 180
+LATE_LAST = 310
 
 
 def main():
@@ -318,6 +412,8 @@ def main():
         "tile_review": review_vectors(rng),
         "tile_config": config_vectors(rng),
         "tile_random": random_vectors(rng, arguments.random_jets),
+        "tile_late_broadcast": late_broadcast_vectors(rng, LATE_FIRST, LATE_LAST),
+        "tile_reset_broadcast": reset_broadcast_vectors(rng, -12, 1),
     }
     for name, vectors in sets.items():
         vectors.write(os.path.join(arguments.out, name + ".hex"))
