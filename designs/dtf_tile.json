@@ -52,7 +52,8 @@
       "+test=random",
       "+test=core_reset",
       "+test=config_update",
-      "+test=ties"
+      "+test=ties",
+      "+test=recommit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,7 +69,8 @@
       "+test=config_update",
       "+test=ring_reset",
       "+test=close_events",
-      "+test=reset_commit"
+      "+test=reset_commit",
+      "+test=recommit"
     ]
   },
   "spec": "doc/spec.rst",

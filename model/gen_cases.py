@@ -71,6 +71,11 @@ REVIEW_CONFIG = model.Config.from_fields(
     subjet_pt_min=32,
 )
 
+# A second commit of the same value: every jet keeps no flag under a, subjets_pass alone under b
+# and both flags under the reset defaults.
+RECOMMIT_A = model.Config.from_fields(subjet_pt_min=0x3FFF)
+RECOMMIT_B = model.Config.from_fields(pair_mass_min=0xFFFFF, pair_mass_max=0)
+
 # CONSTITUENTS
 
 def clamp(value, low, high):
@@ -894,6 +899,38 @@ def framing_case():
     return beats, WORKLOAD_CONFIG, None
 
 
+# RECOMMIT CASE
+# Each jet is a close group with one charged constituent and a charged one far away, so it
+# clusters to two one-prong subjets.
+
+def one_prong_pair_jet(rng):
+    count = rng.randint(3, 5)
+    eta = rng.randint(-200, 200)
+    phi = rng.randint(-400, 400)
+    words = [model.pack_constituent(rng.randint(100, 3000), eta + rng.randint(-3, 3), model.wrap(phi + rng.randint(-3, 3)), 3 if index == 0 else rng.choice([0, 4]))
+             for index in range(count - 1)]
+    far_eta = eta + rng.choice([-1, 1]) * rng.randint(60, 150)
+    words.append(model.pack_constituent(rng.randint(100, 3000), far_eta, model.wrap(phi + rng.randint(-150, 150)), rng.choice([1, 2, 3])))
+    rng.shuffle(words)
+    return words
+
+
+def recommit_case():
+    rng = random.Random(0x5EED000A)
+    verdicts = ((RECOMMIT_A, False, False), (RECOMMIT_B, True, False), (model.Config(), True, True))
+    jets = []
+    while len(jets) < 8 * model.JETS:
+        words = one_prong_pair_jet(rng)
+        judgements = [(model.evaluate_jet(words, config), subjets, candidate) for config, subjets, candidate in verdicts]
+        if all(j.subjets == 2 and j.subjet_a.prongs == 1 and j.subjet_b.prongs == 1 and j.subjets_pass == subjets and j.candidate == candidate
+               for j, subjets, candidate in judgements):
+            jets.append(words)
+    beats = []
+    for event in range(8):
+        beats += event_beats(jets[model.JETS * event:model.JETS * (event + 1)])
+    return beats, RECOMMIT_A, RECOMMIT_B
+
+
 def dense_pairs(words):
     return [words[start] | ((words[start + 1] << 64) if start + 1 < len(words) else 0) for start in range(0, len(words), 2)]
 
@@ -908,6 +945,7 @@ CASES = {
     "resets": resets_case,
     "close": close_case,
     "ties": ties_case,
+    "recommit": recommit_case,
 }
 
 

@@ -1585,6 +1585,112 @@ module rainy_dtf_tb;
     drain();
   endtask
 
+  // SAME VALUE COMMITTED AGAIN
+  // The case's jets are judged with no flag under a, subjets_pass alone under b and both flags
+  // under the reset defaults, so a jet judged with an older configuration shows in its word.
+  localparam int TWICE_OFFSETS [3] = '{34, 48, 62};          // repeated commit to in_first, in cycles
+  localparam int TWICE_WAIT = 400;                          // first commit of b to the second
+  localparam int RESET_LOWS [7] = '{4, 5, 6, 8, 9, 10, 12};   // cycles with rst_n low
+  localparam int RESET_OFFSETS [7] = '{30, 36, 42, 48, 54, 60, 66};  // commit to in_first, in cycles
+  localparam int RECOMMIT_DELAY = 150;                      // rst_n rise to the commit, in cycles
+
+  task automatic pulse_update(output longint commit_cycle);
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    commit_cycle = cycle;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  // Every tile loads a, then b is committed and copied, and committed once more without a shift.
+  // The event after the second commit must be judged with b alone.
+  task automatic run_commit_twice(inout int next_event);
+    int s;
+    longint commit_cycle;
+    foreach (TWICE_OFFSETS[round]) begin
+      // the ring task returns on a ring_clk edge, and beats start on a falling edge of clk
+      if (ring_committed !== config_ring[0]) begin
+        configure(config_ring[0], 1);
+        @(negedge clk);
+      end
+      send_safe(next_event);
+      next_event = (next_event + 1) % event_count;
+      drain();
+
+      configure(config_ring[1], 1);
+      idle_cycles(TWICE_WAIT);
+      pulse_update(commit_cycle);
+      do
+        drive_idle();
+      while (cycle < commit_cycle + TWICE_OFFSETS[round]);
+      send_event(next_event, 0, 0, 0, s);
+      if (send_allowed[s] != 3'b010)
+        fail("bench: event after the second commit of b may still take another configuration");
+      $display("%s: b committed again in cycle %0d, event %0d from cycle %0d", test_name, commit_cycle,
+               next_event, send_cycle[s]);
+      next_event = (next_event + 1) % event_count;
+      drain();
+    end
+  endtask
+
+  // After a core reset the core takes a fresh copy of a, and a is then committed again. An
+  // event that starts before 256 cycles after the reset may be refused, and is then not judged.
+  task automatic run_reset_recommit(inout int next_event);
+    int s;
+    int judged;
+    longint commit_cycle;
+    if (ring_committed !== config_ring[0])
+      configure(config_ring[0], 1);
+    idle_cycles(100);
+    judged = 0;
+    foreach (RESET_LOWS[round]) begin
+      drain();
+      wait_rule(1);
+
+      rst_n = 1'b0;
+      in_core_reset = 1;
+      idle_cycles(RESET_LOWS[round]);
+      rst_n = 1'b1;
+      in_core_reset = 0;
+      reset_rise_cycle = cycle;
+      core_possible = 3'b001 << classify(ring_committed);
+      copy_busy = 1;
+      copy_due = $realtime + 256 * period_ns + copy_bound;
+      copy_config = classify(ring_committed);
+
+      while (cycle < reset_rise_cycle + RECOMMIT_DELAY)
+        drive_idle();
+      pulse_update(commit_cycle);
+      do
+        drive_idle();
+      while (cycle < commit_cycle + RESET_OFFSETS[round]);
+      send_event(next_event, 0, cycle < reset_rise_cycle + 256, 0, s);
+      if (send_allowed[s] != 3'b001)
+        fail("bench: event after the commit may take another configuration than a");
+      while (send_state[s] == PENDING)
+        drive_idle();
+      if (send_state[s] != REFUSED)
+        judged++;
+      $display("%s: rst_n low for %0d cycles up to cycle %0d, a committed in cycle %0d, event %0d from cycle %0d %s",
+               test_name, RESET_LOWS[round], reset_rise_cycle, commit_cycle, next_event, send_cycle[s],
+               send_state[s] == REFUSED ? "refused" : "accepted");
+      next_event = (next_event + 1) % event_count;
+    end
+    drain();
+    if (judged == 0)
+      fail("every event after a commit was refused, so none was judged");
+  endtask
+
+  task automatic run_recommit();
+    int next_event;
+    next_event = 0;
+    if (test_name != "reset_recommit")
+      run_commit_twice(next_event);
+    if (test_name != "commit_twice")
+      run_reset_recommit(next_event);
+  endtask
+
   // WATCHDOG BUDGETS
 
   function automatic longint budget(input string name);
@@ -1594,6 +1700,9 @@ module rainy_dtf_tb;
       "config_update": return 40000;
       "ring_reset":    return 60000;
       "reset_commit":  return 40000;
+      "recommit",
+      "commit_twice",
+      "reset_recommit": return 40000;
       default:         return 25000;
     endcase
   endfunction
@@ -1604,6 +1713,7 @@ module rainy_dtf_tb;
       "core_reset":                  return "resets";
       "config_update", "ring_reset", "reset_commit": return "config";
       "close_events":                return "close";
+      "recommit", "commit_twice", "reset_recommit": return "recommit";
       default:                       return name;
     endcase
   endfunction
@@ -1706,7 +1816,8 @@ module rainy_dtf_tb;
     join_none
 
     if (!(test_name inside {"workload", "full", "partial", "idle", "random", "review", "framing", "core_reset",
-                            "config_update", "ring_reset", "close_events", "reset_commit", "ties"})) begin
+                            "config_update", "ring_reset", "close_events", "reset_commit", "ties",
+                            "recommit", "commit_twice", "reset_recommit"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1716,8 +1827,9 @@ module rainy_dtf_tb;
     end
     if (!load_case(case_name))
       finish_run();
-    if (test_name inside {"config_update", "ring_reset", "reset_commit"} && !have_b) begin
-      fail("case config has no second configuration");
+    if (test_name inside {"config_update", "ring_reset", "reset_commit", "recommit", "commit_twice",
+                          "reset_recommit"} && !have_b) begin
+      fail({"case ", case_name, " has no second configuration"});
       finish_run();
     end
 
@@ -1750,6 +1862,9 @@ module rainy_dtf_tb;
       "config_update": run_config_update();
       "ring_reset":    run_ring_reset();
       "reset_commit":  run_reset_commit();
+      "recommit",
+      "commit_twice",
+      "reset_recommit": run_recommit();
       "random":        run_random();
       "framing":       run_framing();
       "ties":          run_ties();
