@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 BENCH_TOP := rainy_dtf_tb
 BENCH_LIST := tb/bench.f
-BENCH_RUNS := workload full partial idle ties random review framing core_reset config_update ring_reset close_events reset_commit
+BENCH_RUNS := workload full partial idle ties random review framing core_reset config_update ring_reset close_events reset_commit recommit
 BENCH_SOURCES = $(shell grep -v '^[[:space:]]*\(//\|$$\)' $(BENCH_LIST))
 
 # CLOCK GATE MODEL
@@ -86,7 +86,7 @@ bench-clean:
 UNIT_DIR := $(SIM_DIR)/unit
 UNIT_RTL := $(shell grep '^rtl/' $(BENCH_LIST))
 UNIT_BENCHES := dtf_multiplier_tb dtf_divider_tb dtf_merge_tb dtf_tests_tb dtf_tile_tb rainy_dtf_smoke_tb
-UNIT_TILE_CASES := small ties review full config random
+UNIT_TILE_CASES := small ties review full config random late_broadcast reset_broadcast
 
 $(UNIT_DIR)/%/sim: tb/unit/%.sv $(UNIT_RTL) $(SIM_CELLS)
 	@mkdir -p $(@D)
