@@ -388,9 +388,12 @@ def random_vectors(rng, jets):
     return vectors
 
 
-# offsets of the later broadcast from the start of the waiting jet's writes, around its load
-LATE_FIRST = 180
-LATE_LAST = 310
+# The waiting jet is loaded once the full jet's SLOTS - 2 merges have run, so the later broadcast
+# starts from LATE_BEFORE cycles before their end to LATE_AFTER after it, counted from the start
+# of the waiting jet's writes.
+MERGE_CYCLES = 26
+LATE_BEFORE = 54
+LATE_AFTER = 76
 
 
 def main():
@@ -405,6 +408,7 @@ def main():
         parser.error("--slots must lie in 8 to 16")
     model.SLOTS = arguments.slots
     rng = random.Random(arguments.seed)
+    merges = (model.SLOTS - 2) * MERGE_CYCLES
     sets = {
         "tile_small": small_vectors(rng),
         "tile_full": full_vectors(rng),
@@ -412,7 +416,7 @@ def main():
         "tile_review": review_vectors(rng),
         "tile_config": config_vectors(rng),
         "tile_random": random_vectors(rng, arguments.random_jets),
-        "tile_late_broadcast": late_broadcast_vectors(rng, LATE_FIRST, LATE_LAST),
+        "tile_late_broadcast": late_broadcast_vectors(rng, merges - LATE_BEFORE, merges + LATE_AFTER),
         "tile_reset_broadcast": reset_broadcast_vectors(rng, -12, 1),
     }
     for name, vectors in sets.items():
