@@ -5,11 +5,11 @@ The plan was reviewed against the requirements before design work began. Each
 finding below came with a concrete failing case. The fixes are part of the
 specification, and each row names the test or run that covers it. Rows R1 to
 R11 come from the first review of the plan, rows C1 to C3 from a second one,
-rows L1 to L7 from a review of the closed layouts against the limits that
-joined at the RTL freeze, rows P1 to P3 from a review of power at the
-specification's corner, rows V1 and V2 from a review of the verification
-against the specification, and rows K1 to K4 from a review of the clock
-structure of both levels.
+row C4 from a failing case found on the tiles of release 1.4, rows L1 to L7
+from a review of the closed layouts against the limits that joined at the RTL
+freeze, rows P1 to P3 from a review of power at the specification's corner,
+rows V1 and V2 from a review of the verification against the specification,
+and rows K1 to K4 from a review of the clock structure of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,9 @@ structure of both levels.
      - Old subjet window [100, 200], new [300, 400], m^2 = 250. A tile that
        reads between the two register writes sees [100, 400] and passes.
      - medium
-     - Each tile keeps pending and active copies and activates a complete
-       pending copy only when it starts loading a jet.
+     - Each tile keeps pending, latest and active copies. The latest copy
+       holds the last whole broadcast, and the active copy takes it only
+       when the tile starts loading a jet.
      - bench run ``config_update``
    * - R8
      - With a toggle handshake, a ring reset after an odd number of updates
@@ -110,9 +111,9 @@ structure of both levels.
        reaches a tile's pending copy in cycle t and the upper in t+1. A load
        that starts between them activates 90 to 80 and rejects every mass.
      - high
-     - The broadcast marks its last word (``cfg_last``). A tile clears its
-       complete flag on the first word and sets it on the marked one, and
-       activates pending only while the flag is set.
+     - The broadcast marks its last word (``cfg_last``). The latest copy
+       takes the pending copy only in the cycle after the marked word, and a
+       load takes the latest copy, so it never sees a broadcast in part.
      - bench run ``config_update``, tile unit bench case ``tile_config``
        (a load between the words of a broadcast)
    * - C2
@@ -133,6 +134,23 @@ structure of both levels.
        and ``out_drop`` is raised.
      - bench runs ``close_events`` (on each of the eight tiles) and
        ``framing``
+   * - C4
+     - A tile holds broadcast B1 whole, not yet taken, and jet T waits behind
+       a full jet. Word 0 of B2 arrives 7 to 13 cycles before T's buffer is
+       returned, and its other words after T's load has started. The first
+       word cleared the complete flag, so T's load kept the older active
+       copy (B0), and the first load after a reset kept the reset defaults.
+       At the macro, committing one value twice before an event, or a commit
+       after a core reset, judged one to three jets with the older value.
+     - high
+     - A latest copy takes the whole pending copy in the cycle after each
+       marked last word, and a load takes the latest copy, or the pending
+       copy in that cycle. A broadcast under way no longer holds back a
+       whole one.
+     - tile unit bench cases ``tile_late_broadcast`` (B2 started at each of
+       131 cycles round T's load) and ``tile_reset_broadcast``, bench run
+       ``recommit`` (a value committed twice before an event, and commits
+       after core resets); run record Release 1.5
    * - L1
      - Full load was taken from back-to-back events, one every 274 cycles,
        and partial load from one every 630. At one event every 630 cycles

@@ -498,8 +498,8 @@ top    15 ps           1.4 ps (run 67)     0.2         17
 =====  ==============  ==================  ==========  ======
 
 The tile keeps 10 ps because flat timing across the hierarchy reads its paths
-with the top's tree, and the top keeps 15 ps as the specification's aim for
-release 1.3. With a margin of 17 ps the top read +15.7 ps at sign-off, on the
+with the top's tree, and the top aims at 15 ps, the specification's aim
+since release 1.3. With a margin of 17 ps the top read +15.7 ps at sign-off, on the
 input port path to the pin gate, which the layout read 1.3 ps better (run
 71).
 
