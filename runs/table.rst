@@ -132,4 +132,18 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 89   rainy_dtf  sign-off      +15.8     0         +7.5       --        0      5,366       20-release-1.4.rst
 90   dtf_tile   release       +14.8     0         +9.0       --        0      --          signoff-dtf_tile.rst
 91   rainy_dtf  release       +15.8     0         +7.5       --        0      --          signoff-rainy_dtf.rst
+92   dtf_tile   final         +15.0     0         +9.0       --        0      --          21-release-1.5.rst
+92   rainy_dtf  global route  -11.9     -57.3     -0.9       1         --     --          21-release-1.5.rst
+92   rainy_dtf  route         +9.6      0         +8.5       --        0      --          21-release-1.5.rst
+92   rainy_dtf  final         +16.0     0         +8.0       --        0      --          21-release-1.5.rst
+93   dtf_tile   final         +15.0     0         +11.8      --        0      --          21-release-1.5.rst
+93   rainy_dtf  global route  -4.5      -4.5      +1.1       24        --     --          21-release-1.5.rst
+93   rainy_dtf  route         -95.6     -2,933.0  +5.2       --        0      --          21-release-1.5.rst
+93   rainy_dtf  final         +7.6      0         +7.9       --        0      --          21-release-1.5.rst
+94   rainy_dtf  route         -12.1     -105.8    +6.1       25        --     --          21-release-1.5.rst
+95   rainy_dtf  final         -21.8     --        +8.1       --        --     --          21-release-1.5.rst
+96   rainy_dtf  route         -95.6     -2,933.0  +5.2       24        --     --          21-release-1.5.rst
+97   rainy_dtf  global route  --        --        --         failed    --     --          21-release-1.5.rst
+98   rainy_dtf  route         -95.6     -2,905.4  +5.8       24        --     --          21-release-1.5.rst
+99   dtf_tile   sign-off      +15.0     0         +11.7      --        0      --          21-release-1.5.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
