@@ -7,7 +7,7 @@
 # Proofs in OPEN_PROOFS have not finished within the time CI allows, so they have
 # targets of their own and stay out of make proofs.
 PROOF_DIR := build/proofs
-PROOFS := tile_99 tile_5 tile_21 tile_27 tile_110 top_6
+PROOFS := tile_99 tile_5 tile_21 tile_27 tile_110 top_6 top_10
 OPEN_PROOFS := tile_105
 BAD_TASKS_tile_99 := tree
 CHECKS_tile_5 := harness_bad

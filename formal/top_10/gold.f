@@ -1,0 +1,2 @@
+--library gold
+gold/dtf_collector.sv
