@@ -343,13 +343,13 @@ behind, against 6.7 ps for one balance. The larger lead is built, since every
 picosecond of it comes off the insertion delay of 4,200 registers, and the
 repair after the tree mends the paths into the collector's ungated registers:
 
-==============================================================  ================
-group                                                           offset at SS
-==============================================================  ================
-registers that capture from the tiles, not on port paths (read) behind by 5 ps
-registers that launch into the tiles (write)                    ahead by 24 ps
-every other register of ``clk``                                 ahead by 30 ps
-==============================================================  ================
+================================================================  ================
+group                                                             offset at SS
+================================================================  ================
+registers that capture from the tiles, not on port paths (read)   behind by 5 ps
+registers that launch into the tiles (write)                      ahead by 24 ps
+every other register of ``clk``                                   ahead by 30 ps
+================================================================  ================
 
 taking the tiles' flip-flops as the reference. The tree script finds the
 groups by their paths (``flow/clock_groups.tcl``): the write group is every

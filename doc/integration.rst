@@ -394,9 +394,10 @@ Known weaknesses
 - Sign-off's mutant check reports six survivors of the tile and three of the
   top (run 55). Six of them are proved to change no output. Tile 105 and top
   2 and 25 rest on traces only, and the README gives the reason for each.
-- Setup slack at SS was spent on leakage. Sign-off read +12.1 ps in the tile
-  and +6.7 ps at the top (runs 46 and 55), whose latest paths run from the feeders
-  into the tiles' write ports.
+- Setup slack at SS is partly spent on leakage. Sign-off reads +15.0 ps in
+  the tile and +7.7 ps at the top (run 100), whose latest paths run from the
+  feeders into the tiles' write ports, where the router took two nets round
+  the crowded mouth of the channel beside tile 6.
 - The input unit's refusal flag has no reset, so an event in the first cycle
   after ``rst_n`` rises raises ``out_drop``, but only where its synchronizer
   takes the rise at the first edge. Taken an edge later, the event is dropped

@@ -9,7 +9,7 @@ eight times its value at the typical corner (TT, 0.7 V, 25 C), and at idle the
 macro draws mostly leakage, so the ratios to full load are hardest at SS. The
 same activity is read at TT as well, and those figures are given beside the
 SS ones. The figures below come from ``make checks`` in the sign-off run on a
-clean checkout of the release commit (run 89 in the run records). The standard
+clean checkout of the release commit (run 100 in the run records). The standard
 cells are given apart from the SRAMs, whose figures rest on a typical-only
 model and are estimates.
 
@@ -42,36 +42,36 @@ Results
 =========  ==============  ===============  ==============  ==============
 load       SS cells        share at SS      TT cells        share at TT
 =========  ==============  ===============  ==============  ==============
-full       25.73 mW        100%             30.13 mW        100%
-partial    7.82 mW         30.4% (max 35%)  7.50 mW         24.9%
-idle       3.65 mW         14.2% (max 15%)  2.24 mW         7.4%
+full       25.45 mW        100%             29.63 mW        100%
+partial    7.70 mW         30.3% (max 35%)  7.19 mW         24.3%
+idle       3.58 mW         14.1% (max 15%)  1.98 mW         6.7%
 =========  ==============  ===============  ==============  ==============
 
 The SRAMs add 2.09, 1.22 and 1.03 mW (estimates) at full, partial and idle
-load, at both corners. Leakage is 1.91 to 2.00 mW at SS and 0.20 to 0.21 mW at TT.
-The figures are those of run 89, on the layouts of 5eb4a3b; release 1.3 read
-27.15 mW, 30.3% and 14.0% at SS on the same bench (run 81).
+load, at both corners. Leakage is 2.03 to 2.17 mW at SS and 0.22 to 0.23 mW
+at TT. The figures are those of run 100, on the layouts of 8950bde; release
+1.4 read 25.73 mW, 30.4% and 14.2% at SS on the same bench (run 89).
 
 By unit, with the tile's units summed over its eight instances:
 
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-tile PEs                   6.337    1.560    0.700    7.068    1.129    0.067
-tile min tree              0.548    0.175    0.119    0.540    0.084    0.015
-tile merge unit            6.319    1.365    0.288    7.605    1.376    0.027
-tile tests                 6.440    1.698    0.337    7.896    1.789    0.034
-tile control               2.863    0.751    0.198    3.472    0.813    0.119
-tile SRAM interface        0.602    0.571    0.563    0.721    0.681    0.669
-tile configuration         0.426    0.118    0.027    0.507    0.118    0.002
-tile other (spare cells)   0.092    0.022    0.004    0.111    0.023    0.000
-top feeders                1.314    0.926    0.840    1.280    0.770    0.661
-top input unit             0.425    0.267    0.226    0.506    0.305    0.254
-top collector              0.165    0.160    0.146    0.189    0.181    0.161
-top configuration          0.098    0.098    0.098    0.115    0.114    0.114
-top ring                   0.010    0.010    0.010    0.005    0.005    0.005
-top resets                 0.010    0.010    0.010    0.012    0.012    0.012
-top clock to the tiles     0.085    0.084    0.084    0.104    0.103    0.102
+tile PEs                   6.544    1.623    0.719    7.316    1.188    0.068
+tile min tree              0.679    0.202    0.115    0.709    0.122    0.014
+tile merge unit            6.157    1.350    0.313    7.383    1.332    0.031
+tile tests                 6.258    1.664    0.346    7.663    1.737    0.035
+tile control               2.738    0.715    0.188    3.326    0.776    0.114
+tile SRAM and ports        0.421    0.388    0.380    0.500    0.457    0.445
+tile configuration         0.399    0.119    0.037    0.458    0.108    0.003
+tile other (spare cells)   0.097    0.024    0.004    0.118    0.025    0.000
+top feeders                1.287    0.904    0.819    1.141    0.629    0.521
+top input unit             0.482    0.336    0.298    0.574    0.388    0.339
+top collector              0.137    0.133    0.118    0.151    0.143    0.123
+top configuration          0.123    0.123    0.123    0.140    0.140    0.140
+top ring                   0.008    0.008    0.008    0.003    0.003    0.003
+top resets and syncs       0.029    0.029    0.029    0.036    0.036    0.036
+top other                  0.087    0.085    0.084    0.106    0.104    0.103
 =========================  =======  =======  =======  =======  =======  =======
 
 By kind:
@@ -79,30 +79,27 @@ By kind:
 =========================  =======  =======  =======  =======  =======  =======
 standard cells, mW         SS full  SS part  SS idle  TT full  TT part  TT idle
 =========================  =======  =======  =======  =======  =======  =======
-clock tree and gates       9.142    3.044    1.459    11.446   3.784    1.795
-registers                  11.169   2.275    0.191    14.147   2.881    0.242
-logic                      3.518    0.512    0.000    4.341    0.632    0.000
-leakage                    1.905    1.985    2.000    0.197    0.205    0.206
+clock tree and gates       8.682    2.762    1.219    10.861   3.434    1.503
+registers                  11.169   2.279    0.194    14.145   2.883    0.243
+logic                      3.570    0.519    0.000    4.401    0.640    0.000
+leakage                    2.025    2.143    2.168    0.218    0.229    0.231
 =========================  =======  =======  =======  =======  =======  =======
 
 By threshold voltage, leakage at SS idle and cells, with the tiles summed:
 
-=========  ==========  =========  ==========  =========
-Vt         tile mW     tile cells top mW      top cells
-=========  ==========  =========  ==========  =========
-RVT        0.524       287,720    0.070       30,602
-LVT        0.858       69,592     0.140       6,901
-SLVT       0.220       3,080      0.188       1,383
-=========  ==========  =========  ==========  =========
+======  =========  ===========  ========  ==========
+Vt      tile mW    tile cells   top mW    top cells
+======  =========  ===========  ========  ==========
+RVT     0.546      291,760      0.069     30,310
+LVT     0.852      68,080       0.125     6,395
+SLVT    0.256      3,312        0.320     2,341
+======  =========  ===========  ========  ==========
 
-At full load every tile draws 2.90 to 3.00 mW at SS. At partial load the two
-tiles with jets draw 2.01 and 2.02 mW and the six with empty jets 0.371 mW
-each, against 0.280 mW at idle. Against release 1.3 the clock tree draws
-1.34 mW less at full load and 0.04 mW less at idle. The tile's global-route
-stage left 26 of its clock buffers at BUFx16f where release 1.3 kept 122, and
-its recovery ended with enough hold that the routed repair did not run (run
-record Release 1.4). Full load fell by 5.2%, outside the 1% that release 1.4
-allowed it to move, and idle by 0.14 mW, so the idle share rose by 0.2 points.
+At full load every tile draws 2.86 to 2.96 mW at SS. At partial load the two
+tiles with jets draw 1.98 and 1.99 mW and the six with empty jets 0.353 mW
+each, against 0.263 mW at idle. Against release 1.4 the clock tree draws
+0.46 mW less at full load and 0.24 mW less at idle, and leakage is 0.17 mW
+higher at idle, mostly in the top's SLVT cells (run record Release 1.5).
 A tile runs its core clock only while it has a
 jet to work on, and its port gates only while a port request or flag is set.
 Idle power is mostly leakage and the clock that still runs: the branch of each

@@ -155,7 +155,37 @@ Run 99: trial sign-off
 ----------------------
 
 ``signoff run`` of each level on run 93's build, before the bench's new run
-was added: the tile gave SIGNOFF PASS (29 passed) in 10 minutes.
+was added: the tile gave SIGNOFF PASS (29 passed) in 10 minutes, and the top
+SIGNOFF PASS (30 passed) in 33 minutes on 6 cores, with setup +7.7 ps at SS
+and hold +8.0 ps at FF.
+
+Run 100: clean-checkout sign-off
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 8950bde beside the
+locked limits, with ``build/`` an empty link, on 8 cores (62 minutes). It
+rebuilt both levels to run 93's layouts, bit for bit, and signed both off:
+
+::
+
+    SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rainy_dtf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS flat timing: setup SS +6.74 ps, hold SS +25.10 ps, hold FF +7.97 ps
+    PASS power at SS: full load 25.45 mW in standard cells, partial 30.3% and idle 14.1% of it
+    PASS static IR drop: worst rail 0.60% of the supply for tile and top together (at most 2.5%)
+    PASS gating and thresholds: 99.8% of flip-flops gated (at least 90%), 1.4% of cells SLVT (at most 35%)
+
+Scan shift and the four-state check passed at both levels. Sign-off read
++15.0 ps of setup at SS and +11.7 ps of hold at FF in the tile, and +7.7 and
++8.0 ps at the top, whose port registers lie within 17.0 ps of their mean
+arrival. An earlier start of the same run from
+a clone that had no locked limits beside it was stopped once its tile gave
+SIGNOFF PASS without ``lock``.
+
+Mutants: the tile caught 27 of 30 and 17 of 20 in control, the top 26 of 30
+and 20 of 20. The top's survivors are 2, 5, 10 and 25. Top 5 is release 1.4's
+top 6, whose proof still passes, and top 10, new among the survivors, is
+proved unobservable by ``formal/top_10``, whose bad twin fails.
 
 Not done
 --------

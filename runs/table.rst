@@ -146,4 +146,7 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 97   rainy_dtf  global route  --        --        --         failed    --     --          21-release-1.5.rst
 98   rainy_dtf  route         -95.6     -2,905.4  +5.8       24        --     --          21-release-1.5.rst
 99   dtf_tile   sign-off      +15.0     0         +11.7      --        0      --          21-release-1.5.rst
+99   rainy_dtf  sign-off      +7.7      0         +8.0       --        0      --          21-release-1.5.rst
+100  dtf_tile   sign-off      +15.0     0         +11.7      --        0      7,000       21-release-1.5.rst
+100  rainy_dtf  sign-off      +7.7      0         +8.0       --        0      5,355       21-release-1.5.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================
