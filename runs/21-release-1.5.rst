@@ -187,6 +187,17 @@ and 20 of 20. The top's survivors are 2, 5, 10 and 25. Top 5 is release 1.4's
 top 6, whose proof still passes, and top 10, new among the survivors, is
 proved unobservable by ``formal/top_10``, whose bad twin fails.
 
+Runs 101 and 102: release
+-------------------------
+
+``signoff run signoff/NAME.toml --release`` at 63d6119 on run 100's build,
+tile and then top, in 11 and 24 minutes:
+
+::
+
+    SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rainy_dtf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Not done
 --------
 

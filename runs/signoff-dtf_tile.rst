@@ -250,3 +250,33 @@ mutants caught, all           27 of 30    27 of 30    27 of 30
 mutants caught, control       17 of 20    17 of 20    17 of 20
 DRC, LVS                      pass        pass        pass
 ============================  ==========  ==========  ==========
+
+Release 1.5
+-----------
+
+Run 100 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
+8950bde, with the tile's latest configuration copy. Run 101 is
+``signoff run signoff/dtf_tile.toml --release`` on the same layout at
+63d6119, which holds the figures that run 100 recorded. Both passed every
+check, run 101 in 11 minutes::
+
+  PASS  drc          3 of 3 items passed, 593 s
+  PASS  ir           2 of 2 items passed, 658 s
+  PASS  mutants      2 of 2 items passed, 680 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dtf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+============================  ==========  ==========  ==========
+figure                        run 89      run 100     run 101
+============================  ==========  ==========  ==========
+setup slack at SS (ps)        +14.8       +15.0       +15.0
+hold slack at FF (ps)         +9.0        +11.7       +11.7
+clock latency at SS (ps)      234.5       240.0       240.0
+port registers from the mean  6.3         5.9         5.9
+cell area (um2)               6,922.5     6,999.7     6,999.7
+power on the workload (mW)    5.40        5.34        5.34
+clock power (mW)              1.37        1.30        1.30
+mutants caught, all           27 of 30    27 of 30    27 of 30
+mutants caught, control       17 of 20    17 of 20    17 of 20
+DRC, LVS                      pass        pass        pass
+============================  ==========  ==========  ==========

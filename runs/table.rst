@@ -149,4 +149,6 @@ run  level      stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    ar
 99   rainy_dtf  sign-off      +7.7      0         +8.0       --        0      --          21-release-1.5.rst
 100  dtf_tile   sign-off      +15.0     0         +11.7      --        0      7,000       21-release-1.5.rst
 100  rainy_dtf  sign-off      +7.7      0         +8.0       --        0      5,355       21-release-1.5.rst
+101  dtf_tile   release       +15.0     0         +11.7      --        0      --          signoff-dtf_tile.rst
+102  rainy_dtf  release       +7.7      0         +8.0       --        0      --          21-release-1.5.rst
 ===  =========  ============  ========  ========  =========  ========  =====  ==========  ========================

@@ -10,7 +10,7 @@ own logic along the south edge.
 
 ![routed macro](runs/rainy_dtf_routed.png)
 
-Release 1.5 is the commit tagged v1.5. Each tile now keeps the last whole
+Release 1.5 is commit 63d6119 (tag v1.5). Each tile now keeps the last whole
 configuration broadcast in a copy of its own, so that a jet whose load meets
 a later broadcast under way is judged against the last whole one, and a value
 committed twice or after a core reset is no longer lost at a tile (design
@@ -21,11 +21,11 @@ SS or negative hold at SS or FF that `signoff/pending` does not list. Both
 levels were laid out again. On a clean checkout of 8950bde beside the locked
 limits, `make signoff` rebuilt both levels and signed both off (run 100, 62
 min): `dtf_tile` and `rainy_dtf` gave SIGNOFF PASS, `lock` included, and every
-check of the project's own passed. The release commit adds to 8950bde only
-documents, the figures that run 100 recorded and the proof of top mutant 10,
-which `make signoff` does not run. The release runs at the release commit
-(`signoff run signoff/NAME.toml --release`, runs 101 and 102) are recorded in
-the run record Release 1.5. The top keeps +7.7 ps of setup at sign-off, below its aim
+check of the project's own passed. Commit 63d6119 adds to 8950bde only documents,
+the figures that run 100 recorded and the proof of top mutant 10, which `make
+signoff` does not run. The release runs at 63d6119 (`signoff run
+signoff/NAME.toml --release`, runs 101 and 102) gave SIGNOFF PASS at
+both levels, the recorded figures included. The top keeps +7.7 ps of setup at sign-off, below its aim
 of 15 ps, because the router took two late feeder nets round the crowded mouth
 of the channel beside tile 6 (run record Release 1.5).
 
@@ -264,9 +264,10 @@ through detailed routing at both levels, whose final report fails on negative
 setup at SS or negative hold at SS or FF that `signoff/pending` does not list, the floorplan and scan targets,
 sign-off's early checks of each placed level, the unit benches (`make unit`),
 the proofs of the mutants (`make proofs`), and the proof that each routed
-netlist equals the RTL. A run of `.ci/run` on a clean clone of 08a7cfb with an
-empty home folder and the distribution's own Python passed all eleven steps
-in 14 min 3 s on this machine's 15 cores, the proofs taking 6 min of it. `make all` builds both
+netlist equals the RTL. A run of `.ci/run` on a clean clone of 63d6119 with an
+empty home folder passed all eleven steps in 19 min 28 s on this machine's 15
+cores, the proofs taking 6 min 23 s of it, while a sign-off run shared the
+machine. `make all` builds both
 levels to GDS and their views, `make views` writes the hand-off views (GDS,
 LEF, Liberty at SS, TT and FF with the input transition limit, netlist, SPEF
 and the constraints of each mode at each corner), and `make signoff` rebuilds everything and runs the whole sign-off of
